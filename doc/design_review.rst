@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who got only the requirement and the plan. Each fault below was shown
+with a worked case, and the plan was then fixed. The last column names the
+testbench run (``+test=...``) or flow run that covers the fault. Runs of the
+testbench are listed in ``design.json``.
+
+First review
+------------
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-1  high     SRAMs hold arbitrary data after power-up, core   After ``rst_core_n`` and on every enable, zero   ``random_start``
+               reset or scan shift, and a set is cleared only   all 512 words of all eight banks through port A,
+               behind its own search. The first records add to  discarding photons until done. Both sets are
+               old contents, or the first swap waits forever.   then marked clear.
+DR-2  high     ``rst_ts_n`` alone drops the write pointer while Either reset empties both FIFO sides, each side  ``resets``
+               the read side still holds the old Gray pointer,  released by its own synchronizer, and the epoch
+               so a stale slot is popped. The epoch from before is forgotten.
+               the front end's time restart is kept.
+DR-3  high     ``u_code`` is behind ``u_cg_corr``, whose enable A waiting code access raises the gate enable,   ``code``
+               is low between updates, so an AXI code access    and the access is made in a free cycle.
+               before the first enable never completes.
+DR-4  high     P changed mid-integration makes the search use   P and the code select are latched per set at     ``reconfig``
+               the new P on a set folded with the old one, and  its start, the window start is reduced modulo
+               the window can start beyond the new P.           that P, and all 512 words are cleared.
+DR-5  high     Forwarding on the bin alone takes the old set's  The set bit is part of the forwarding compare.   ``repeat``
+               count into the new set for a repeat hit across
+               a swap marker.
+DR-6  high     Choosing LANES by cell count alone can pick a    LANES is one of 24, 26, 29, 32 or 37, the one    First synthesis and
+               value that misses 4,200 cycles or adds lanes     whose placed count comes nearest 31,000.         placement (runs/),
+               that search nothing.                             The overhead beyond the passes is held to 104    ``workload``
+                                                                cycles.
+DR-7  medium   The budget left out the fold drain, the lane     No divider (constant reciprocals), a realigner   ``workload``, ``p2047``
+               latency and a serial divide, and a group across  that reads one word ahead, and a budget of
+               the wrap at P = 2,047 needs one bank twice.      4,168 cycles that counts drain and latency.
+DR-8  medium   A swap held back by an overrun fires when the    A swap waits for the clear and the decision,     ``overrun``
+               clear ends, before the recentering is decided.   and fires at the next epoch marker.
+DR-9  medium   An empty fold gives an excess of 0, whose square A detection also needs the excess above          ``background``
+               passes against threshold times 0, dragging the   ``MIN_EXCESS``.
+               window every update.
+DR-10 medium   Hold on every ``ph_*`` input is about 0.4 ns     One planned delay cell on each ``ph_*`` input,   Routed timing of the
+               short at the slow corner even with a 1 ns        and a short ``clk_ts`` tree.                     ``ph_*`` inputs (not yet
+               ``clk_ts`` tree.                                                                                  run)
+===== ======== ================================================ ================================================ ===========================
+
+Second review
+-------------
+
+A second reading of the plan found three more cases.
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-11 high     With a guard of one hypothesis, a peak at        The off-peak count is 253 inside the window and  ``background``
+               hypothesis 0 leaves 254 off-peak values, but a   254 at its edges, each with its own constant
+               fixed reciprocal of 253 inflates the background  reciprocal. A negative excess never detects.
+               (1,003,953 for 1,000,000) and misses the
+               detection just as the surface leaves the window.
+DR-12 high     A reset that clears flops asynchronously changes Every reset reaches its logic through a          ``resets``
+               registers that a running domain samples, such as synchronizer in the domain's own clock, so the
+               P at the swap or the FIFO read side under the    flops change only on that domain's edges. The
+               fold unit, which can capture a mixed value.      minimum length (140 ns) covers the latency.
+DR-13 high     ``rst_cfg_n`` during a search, then a new        The enable clear starts only after any running   ``enable``
+               enable, starts the 512-cycle clear under the     search, its histogram clear and its decision
+               running search, which then reads zeros, and its  have finished. Epochs are accepted only after
+               final clear can erase the next set.              the enable clear.
+===== ======== ================================================ ================================================ ===========================
+
+Checked and found to hold: the forwarding window of exactly three in-flight
+writes, the circular correlation with the chip stream started ``LANES * n``
+chips earlier in pass n, the straddle masks at pass boundaries, the clear
+behind the final pass, the SRAM read to its register (about 1.1 ns left), the
+lane accumulate, the gate enable paths, both SRAM rows and the north pins in
+the channel, and the IR drop plan.

@@ -1,0 +1,368 @@
+Mangerite-ALT specification
+===========================
+
+Mangerite-ALT is the coded photon-counting altimeter processor for one beam. It
+sits between the beam's timestamp front end (west) and the science formatter
+(east). The laser fires a pseudo-noise code of P chips (P from 256 to 2,048).
+We fold every photon return modulo P into a range histogram, correlate the
+histogram against the code over a 256-hypothesis tracking window, pick the
+surface as the correlation peak, test it against the background and recenter
+the window on it. One 64-bit record per integration period goes out east.
+
+The block is flat in IHP SG13G2 at 115 MHz (8.70 ns), about 31,000 placed cells
+and 9 SRAMs. What is seen at the ports and registers, including the arithmetic
+of the record, is in the interface description. This page covers how the block
+is built: units, pipeline, memories, clocks, resets, floorplan and the main
+margins.
+
+Units
+-----
+
+=================== ================ =========================================================
+Module              Instances        Job
+=================== ================ =========================================================
+mangerite_alt       top              Ports, SRAMs, regional clock gates, reset synchronizers
+mng_ph_fifo         u_ph_fifo        16 x 25-bit asynchronous FIFO from clk_ts to clk_core
+mng_fold            u_fold           Epoch subtract, reduction modulo P, read-modify-write
+                                     with forwarding, saturating increment
+mng_hist_set        u_hist_set0, 1   Port muxes and read registers of one histogram set
+mng_seq             u_seq            Swap, clears, search start, record assembly, gate enables
+mng_corr            u_corr           Bin realigner, window, chip stream, lanes, code port
+mng_lane            u_corr.*         One hypothesis: four gated adds into a 28-bit accumulator
+mng_sf              u_sf             Peak, off-peak sum, background, test, recentering
+mng_square          u_sf.*           Radix-4 digit-serial squarer
+mng_rec             u_rec            Four-record queue with valid/ready
+mng_axi             u_axi            AXI4-Lite slave and registers, code access requests
+mng_sram_2p         u_hist<s>_b<k>   Wrapper of RM_IHPSG13_2P_512x16_c2_bm_bist (u_macro)
+mng_sram_1p         u_code           Wrapper of RM_IHPSG13_1P_512x16_c2_bm_bist (u_macro)
+mng_clock_gate      u_cg_*           Wrapper of sg13g2_slgcp_1 (u_cell)
+mng_sync            several          Two-stage synchronizer
+mng_reset_sync      several          Reset synchronizer with test bypass
+=================== ================ =========================================================
+
+The lane count is the parameter ``LANES`` of ``mng_corr``. Only the smallest
+value for each pass count uses every lane: 24, 26, 29, 32 and 37 lanes give 11,
+10, 9, 8 and 7 passes. We plan 32 and set the final value from the first
+placed cell count, taking the one of these five that comes nearest 31,000
+cells.
+
+Photon path
+-----------
+
+The front end writes 25-bit words (time and epoch flag) into ``mng_ph_fifo`` at
+up to one per ``clk_ts`` cycle. The FIFO has Gray-coded pointers and two-stage
+synchronizers. ``clk_core`` is 15% faster than ``clk_ts`` and the fold unit
+takes a word in every cycle, so the FIFO stays nearly empty in normal use. It
+only fills while the fold unit is held in reset, and a word that finds it full
+is dropped.
+
+The fold unit subtracts the epoch time modulo 2\ :sup:`24` and reduces the
+difference modulo P in eight radix-4 steps, two per pipeline stage. Each step
+compares the remainder with P, 2P and 3P at the same weight and subtracts the
+largest that fits, which is the same as 16 conditional subtracts of ``P << 15``
+down to ``P``. Four chained 13-bit compares would not fit one stage. P and 3P
+are held for each set in ``mng_seq`` and picked by each word's set bit. Bin b
+lives in bank ``b mod 4`` at word ``b div 4``.
+
+The fold pipeline is: FIFO word, relative time, four reduction stages, read
+address, read in flight, read register with forward and increment, then the
+write register W1. The last write of the old set leaves the pipeline 7 cycles
+after the swap marker, and the search starts 10 cycles after it.
+
+Increment loop
+--------------
+
+Each photon reads its bin on port B of the accumulating set, and the saturated
+count is written back on port A three edges later. The SRAM has no collision
+logic, so a read sees only writes that the SRAM sampled on an earlier edge.
+With one photon per cycle, the three writes of the previous three photons are
+still in flight when a photon's data arrives. The fold unit keeps those three
+writes (set, bank, word, value) in registers W1 to W3, compares the photon's
+set, bank and word with each, and takes the newest match in place of the
+SRAM data. The compare is formed one cycle early, so the loop cycle holds only
+the read register, the forward mux and the 16-bit saturating increment.
+
+The set bit is part of the compare. A photon just after a swap marker can hit
+the same bin number as one just before it, and those belong to different sets.
+
+Swap, search and clear
+----------------------
+
+``mng_seq`` counts epoch markers against ``INT_EPOCHS`` and decides each swap.
+P and the code select are latched for a set when it starts to accumulate, and
+its search uses that copy. Once the fold pipeline has drained the old set's
+writes (about 10 cycles), ``mng_seq`` starts ``mng_corr`` and ``mng_sf`` on it.
+The correlator clears every word of the searched set through port A behind
+the last read of that word in the final pass. The first words of the final
+pass are read again by the window's wrap at its end, so they are cleared last.
+All 512 words of every bank are cleared whatever P is.
+
+A swap waits until the other set is clear and the surface finder has decided
+the recentering. While it waits, photons keep counting into the current set.
+After reset and on every enable, ``mng_seq`` first waits for any running
+search, its clear and its decision to finish, then writes zero to all 512 words
+of all eight banks together through port A, and only then accepts an epoch
+marker. This covers random SRAM contents after power-up, reset and scan shift.
+
+Correlator
+----------
+
+In each cycle of a search the four banks of the searched set give one word
+each. The realigner turns them into a stream of four consecutive bins that
+starts at the window's first hypothesis h0 and wraps at P. It reads one word
+ahead, because a group that straddles the wrap (bins 2,045, 2,046, 0 and 1 at
+P = 2,047) needs one bank twice.
+
+The window holds ``4 * ceil((LANES + 3) / 4)`` bins (36 at 32 lanes) and shifts
+by four bins a cycle. Lane L taps bins L to L + 3 and adds those whose chip is 1
+to its accumulator. Four code chips are broadcast each cycle. Passes run back
+to back: pass n keeps the bin stream going and starts the chip stream
+``LANES * n`` chips earlier, so no refill is needed. Where P is not a multiple
+of four, the cycle that straddles a pass boundary is processed twice with
+complementary masks. A pass takes ``ceil(P / 4)`` cycles, 512 at P = 2,048.
+
+At the end of a pass each accumulator is copied to a result register, and the
+results are shifted out to the surface finder during the next pass, one a cycle
+in hypothesis order. The chip register and the window taps are duplicated so
+that no register drives more than one group of eight lanes.
+
+Surface finder
+--------------
+
+The surface finder keeps the running peak and its index, the sum of all 256
+results and the results on either side of the peak. The results arrive in
+hypothesis order, so the neighbours of the peak follow it across pass
+boundaries too. After the last result it subtracts the peak and its guard from
+the sum and divides by the off-peak count, 253 inside the window or 254 at its
+edges. Both divisors are constants, so the quotient is a multiply by a
+reciprocal, built from shifts and adds over two pipeline cycles, with no
+divider. The result is exact for every off-peak sum below 2\ :sup:`36`.
+
+The excess over the background is squared by a radix-4 digit-serial squarer as
+in "A Fixed-Point Digit Serial Squaring Algorithm Using an Arbitrary Radix
+Number System", chapter 5: 14 cycles for 28 bits, one radix-4 digit a cycle.
+The product of threshold and background is formed alongside. A negative excess
+counts as zero and never detects.
+
+Cycle budget
+------------
+
+At P = 2,048 and 32 lanes the tracking update has 4,200 cycles from the swap:
+
+=========================================== ======
+Step                                        Cycles
+=========================================== ======
+Fold drain before the search starts         10
+Window fill (read latency and one word
+ahead)                                      9
+Bin stream, 8 passes of 512                 4,096
+Lane latency and result copy                2
+Result scan after the last pass             32
+Background                                  2
+Squaring                                    14
+Test and record                             3
+Total                                       4,168
+=========================================== ======
+
+That leaves 32 cycles of margin. At P = 2,047 the straddled boundary cycles add
+8. At another accepted LANES the same overhead of at most 104 cycles beyond
+the passes applies.
+
+Unit boundaries
+---------------
+
+These are the internal contracts between units. All signals are active high
+and registered at their source unless stated. "Latency 2" means that data for
+a request shown by the source's register in cycle t is on the data inputs in
+cycle t + 2.
+
+``mng_corr`` (clock from ``u_cg_corr``):
+
+================== ===== ==================================================================
+Signal             Dir   Meaning
+================== ===== ==================================================================
+start              in    One-cycle pulse from ``mng_seq``: begin a search
+period[11:0]       in    P of the searched set, valid at start
+window_start[10:0] in    h0, already below P, valid at start
+code_sel[1:0]      in    Code of the searched set, valid at start
+hist_rd_en         out   Read all four banks of the searched set on port B
+hist_rd_addr[4][9] out   Word address for each bank
+hist_rd_data[4][16] in   Bank read registers, latency 2
+hist_clr_en[4]     out   Write zero on port A of each bank of the searched set
+hist_clr_addr[4][9] out  Word address of the clear
+code_req           in    Level from ``mng_axi`` (clk_cfg): a code access is waiting
+code_we            in    The access is a write
+code_addr[8:0]     in    Code word
+code_wdata[15:0]   in    Write data
+code_wmask[1:0]    in    Byte enables of the write
+code_ack           out   Level: the access has been made. Raised after code_req, held
+                         until code_req falls, then dropped
+code_rdata[15:0]   out   Read data, valid while code_ack is high
+res_valid          out   A result is on res_index and res_value
+res_index[7:0]     out   Hypothesis m, 0 to 255, in ascending order, 256 per search
+res_value[27:0]    out   C(m)
+cleared            out   One-cycle pulse: the last clear write of the search is on the
+                         clear outputs
+busy               out   From start until cleared and the last result are out
+================== ===== ==================================================================
+
+``mng_corr`` owns the port of ``u_code`` and its read register. The chip
+stream has priority. An AXI access is made in a cycle that the chip stream
+leaves free.
+
+``mng_sf`` (clock from ``u_cg_sf``):
+
+================== ===== ==================================================================
+Signal             Dir   Meaning
+================== ===== ==================================================================
+start              in    One-cycle pulse, same cycle as ``mng_corr`` start
+period[11:0]       in    P, valid at start
+window_start[10:0] in    h0, valid at start
+threshold[15:0]    in    THRESHOLD latched at the swap
+min_excess[27:0]   in    MIN_EXCESS latched at the swap
+res_*              in    Result stream from ``mng_corr``
+done               out   One-cycle pulse: the decision is made
+detection          out   Held from done to the next start
+recentered         out
+at_edge            out   Peak at hypothesis 0 or 255 (``edge`` is a keyword)
+range[10:0]        out
+signal[22:0]       out   Excess, capped
+background[22:0]   out   Background, capped
+next_window[10:0]  out   Window start for the next search
+================== ===== ==================================================================
+
+``mng_hist_set`` routes, for its set, port B to the fold reads or the
+correlator reads and port A to the fold writes, the correlator clears or the
+initial clear, with the set selects from ``mng_seq``. Each bank's read register
+sits at its pin edge and captures port B data one edge after the SRAM samples
+the read.
+
+Clocks
+------
+
+``clk_core`` and ``clk_cfg`` come from one root with rising edges aligned at
+the ports, so paths between them are timed with one 8.70 ns cycle each way.
+Configuration and status cross between them as plain timed paths, and the
+code access handshake is a four-phase level exchange. ``clk_ts`` is
+asynchronous and crosses only through the photon FIFO (Gray pointers and
+two-stage synchronizers, bounded by ``set_max_delay`` 8.70 ns with hold cut)
+and the reset synchronizers.
+
+Five regional gates (``mng_clock_gate``, sg13g2_slgcp_1) sit on the
+``clk_core`` trunk:
+
+========== ====================================== =====================================
+Gate       Sinks                                  Enable from ``mng_seq``
+========== ====================================== =====================================
+u_cg_fold  Fold pipeline                          FIFO word or any fold stage valid,
+                                                  until W1 to W3 drain
+u_cg_hist0 Set 0 banks and read registers         set 0 accumulating, searched or
+                                                  clearing
+u_cg_hist1 Set 1 banks and read registers         as for set 0
+u_cg_corr  Correlator, lanes, u_code              search running or code access waiting
+u_cg_sf    Surface finder and squarer             start of search to decision
+========== ====================================== =====================================
+
+Each enable comes straight from a flop in ``mng_seq``, placed beside its gate,
+and rises one cycle before the first edge that its sinks need. The gate's test
+pin takes ``scan_en``, which holds it open in shift. About 90% of the
+``clk_core`` flops sit behind a gate. The FIFO read side, ``mng_seq``, the record
+queue and the core status registers stay on the ungated clock.
+
+The trunk runs from the north-centre port down the channel to the die centre
+and out to the five gates, padded so that their clock pins arrive within
+0.3 ns of each other. Local trees below the gates, and matched trees for the
+ungated ``clk_core`` sinks and for ``clk_cfg``, bring every flop and SRAM clock
+pin to 2.3 to 2.7 ns at the slow corner with under 0.6 ns of skew. The
+histogram gates clock about 1.4 ns before their leaves, because their sinks
+span the full width. ``clk_ts`` stays short (about 1 ns), because the photon
+budget is against its pin.
+
+Resets and test
+---------------
+
+Every reset passes through ``mng_reset_sync``: two flops in the domain's clock
+whose output drives the asynchronous reset pins of that domain. The reset
+therefore acts on a clock edge of its own domain, and a running neighbour
+never samples a flop that changes between its edges. This costs up to three
+cycles of latency on assertion, which the 140 ns minimum length covers. The
+photon FIFO takes the AND of ``rst_ts_n`` and ``rst_core_n`` through one
+synchronizer on each side, so both sides empty and each is released by its own
+clock. A read side that saw the write pointer jump back would pop a stale word,
+and the minimum length lets the reset pointers cross before either side is
+released.
+
+In ``shift`` mode ``test_mode`` bypasses every reset synchronizer. Scan uses
+the kit's scan flops in eight ``clk_core`` chains and one each for ``clk_cfg``
+and ``clk_ts``, stitched by placement. No chain ends on a synchronizer's first
+stage.
+
+Memories
+--------
+
+Histogram set s, bank k is ``u_hist<s>_b<k>`` (RM_IHPSG13_2P_512x16_c2_bm_bist,
+402.61 x 219.77 um). The code memory is ``u_code``
+(RM_IHPSG13_1P_512x16_c2_bm_bist, 236.80 x 191.34 um). BIST inputs are tied
+inactive, A_DLY and B_DLY are tied high, and the bit masks are all ones except
+for code writes with byte strobes. The slow-corner clock to data out is 6.36 to
+6.67 ns before the 5% derate, so every read is registered by a flop at the
+macro's pin edge with no logic in between.
+
+Floorplan
+---------
+
+The cell estimate is 0.64 mm2 (0.31 mm2 of it scan flops) and the SRAMs take
+0.753 mm2, so 53% utilization needs a core of about 2.65 mm2, which at 3:2 is
+about 1,990 x 1,330 um. The outline is set again from the first placed area.
+
+The SRAMs form two rows flush with the core's long edges, pins facing the
+middle band:
+
+- North row (set 1, R0, pins down): ``u_hist1_b0``, ``u_hist1_b1``, a 250 um
+  channel for the north ports and the trunk, ``u_hist1_b2``, ``u_hist1_b3``.
+- South row (set 0, MX, pins up): ``u_hist0_b0``, ``u_hist0_b1``, ``u_code``,
+  ``u_hist0_b2``, ``u_hist0_b3``. If the core is narrower than 1,930 um,
+  ``u_code`` moves into the middle band with its pins facing the correlator.
+
+The middle band (about 800 um high) holds the units west to east in data-flow
+order: photon FIFO at the west edge, fold unit, correlator at the centre above
+``u_code``, surface finder and record queue at the east edge. ``mng_axi`` sits
+under the channel and ``mng_seq`` beside the correlator. Each bank's read
+register and port muxes are kept in a strip along its pin edge. The channel
+mouths get soft blockages.
+
+The grid has Metal1 rails, horizontal Metal5 straps (also across the SRAMs'
+Metal4 supply pins) and vertical TopMetal1 straps, which carry the block's
+supply pins. VDDARRAY! joins VDD. Signals stay on Metal1 to Metal5, and
+TopMetal2 is left to the chip.
+
+Key margins
+-----------
+
+SRAM read. 6.67 ns x 1.05 is 7.00 ns. With the register's setup (about
+0.2 ns) and 0.26 ns of uncertainty, 1.2 ns is left for wire and skew, so the
+read register sits at the pin and the macro clock is no later than the
+register's.
+
+Increment loop. The read register of the farthest bank is up to 2 mm from the
+fold unit. That leaves about 4.7 ns for the bank select, forward mux and
+16-bit increment, which need about 2.4 ns.
+
+SRAM inputs. Address and data hold is up to 1.0 ns at the slow corner, so
+inputs driven from nearby flops need hold cells. ``clk_cfg`` to ``u_code``
+paths see the skew of two separate trees.
+
+Record port. ``rec_ready`` has 4.1 ns to its flop, and ``rec_*`` outputs leave
+straight from flops.
+
+Register port. The AXI ports have 9.5 ns outside the block, which leaves
+17.40 - 9.5 - 0.52 = 7.38 ns inside for each direction.
+
+Photon port. The budget is against the ``clk_ts`` pin, and even a 1 ns tree
+leaves hold on every ``ph_*`` input about 0.4 ns short at the slow corner. Each
+``ph_*`` input therefore gets one planned delay cell (sg13g2_dlygate4sd3_1).
+
+Insertion delay. The top matches our clocks to its neighbours at 2.3 to 2.7 ns.
+The trunk from the north port to the gates takes about 1.1 to 1.3 ns, the gates
+about 0.2 ns, and the local trees the rest. The ungated sinks get a matched
+tree of the same depth.
