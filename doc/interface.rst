@@ -130,9 +130,12 @@ arithmetic throughout:
    sits at hypothesis 128 of the next search. Without a detection the window
    stays. ``recentered`` is set when the start changes.
 
-For example, at P = 2,048 with off-peak values of 1,000,000 and a peak of
-1,005,000 at ``k = 0``, ``N`` is 254, ``B`` is 1,000,000 whatever ``C(1)`` is,
-and ``X`` is 5,000.
+For example, take P = 2,048, the default THRESHOLD (16) and MIN_EXCESS (256),
+off-peak values of 1,000,000 and a peak of 1,005,000 at ``k = 0`` with
+``C(1)`` no larger than the peak. ``N`` is 254, ``B`` is 1,000,000 and ``X`` is
+5,000. The square, 25,000,000, reaches 16,000,000, so the record has
+``detection``, ``edge`` and ``recentered`` set, and the next window starts at
+``(h0 - 128) mod P``.
 
 Integration and swap
 --------------------
@@ -158,7 +161,9 @@ Clearing ``enable`` stops accumulation at once and discards the set that is
 accumulating, while a running search finishes and sends its record. Setting
 ``enable`` again starts a clear of both sets (512 cycles) once any running
 search, its histogram clear and its decision have finished. Epoch markers and
-photons are discarded until that clear ends and ``STATUS.ready`` is set.
+photons are discarded until that clear ends and ``STATUS.ready`` is set. A
+swap that has been taken is searched and reported even if ``enable`` falls
+before its search starts.
 
 Registers
 ---------
@@ -212,7 +217,8 @@ current period's swap has been held back, and ``STATUS[26:16]`` shows the
 window start before it is reduced modulo P.
 
 Writes to ``PERIOD`` and ``INT_EPOCHS`` are clamped after the byte strobes are
-applied, so a write of 0x1000 to ``PERIOD`` stores 256. ``WINDOW`` counts as
+merged with the old value, so a write of 0x1000 to ``PERIOD`` stores 256, and
+a write of 0x10 with only ``wstrb[0]`` to a ``PERIOD`` of 0x400 stores 0x410. ``WINDOW`` counts as
 written only when ``wstrb[1:0]`` is not 0. After ``rst_core_n`` the first
 search uses ``WINDOW``, and the tracked window start survives a disable and
 enable. The period settings, ``THRESHOLD`` and ``MIN_EXCESS`` are all latched
@@ -270,7 +276,16 @@ rst_ts_n    Both photon FIFO sides are emptied and the epoch is forgotten, so
             records go on.
 =========== ===================================================================
 
+A reset acts on its logic at the second or third rising edge of that logic's
+clock after the port falls, and within that window the logic runs on. An AXI
+transfer, a record handshake or a photon word in those cycles may complete
+normally, and words already in the photon FIFO may or may not be counted.
+After that every effect in the table holds until the reset ends.
+
 After ``rst_cfg_n`` ends, the AXI outputs are released by the third rising
 ``clk_cfg`` edge, and a request offered earlier waits. A core resource accessed
 within four ``clk_cfg`` cycles after ``rst_core_n`` ends may still answer
 SLVERR.
+
+Scan shift writes random data into every memory, the code memory included.
+After scan test the code must be loaded again, and a reset applied.

@@ -147,26 +147,27 @@ counts as zero and never detects.
 Cycle budget
 ------------
 
-At P = 2,048 and 32 lanes the tracking update has 4,200 cycles from the swap:
+At P = 2,048 and 32 lanes the tracking update has 4,200 cycles from the swap.
+The figures below were counted in simulation of the RTL.
 
 =========================================== ======
 Step                                        Cycles
 =========================================== ======
-Fold drain before the search starts         10
-Window fill (read latency and one word
-ahead)                                      9
+Swap marker to search start (fold drain)    10
+Window fill: setup 2, bank read lead 6,
+9 shifts of four bins                       17
 Bin stream, 8 passes of 512                 4,096
-Lane latency and result copy                2
+Last accumulate and result copy             2
 Result scan after the last pass             32
-Background                                  2
-Squaring                                    14
-Test and record                             3
-Total                                       4,168
+Surface finder: off-peak sum 1, reciprocal
+2, start 1, squaring 14, test 1, done 1     20
+Total                                       4,177
 =========================================== ======
 
-That leaves 32 cycles of margin. At P = 2,047 the straddled boundary cycles add
-8. At another accepted LANES the same overhead of at most 104 cycles beyond
-the passes applies.
+That leaves 23 cycles of margin, and the overhead beyond the passes is 81
+cycles against the 104 allowed at any accepted LANES. Where P is not a
+multiple of four, passes alternate between ``floor(P/4)`` and ``ceil(P/4)``
+cycles plus the repeated boundary cycle, which adds 4 cycles at P = 2,047.
 
 Unit boundaries
 ---------------
@@ -206,9 +207,25 @@ cleared            out   One-cycle pulse: the last clear write of the search is 
 busy               out   From start until cleared and the last result are out
 ================== ===== ==================================================================
 
-``mng_corr`` owns the port of ``u_code`` and its read register. The chip
-stream has priority. An AXI access is made in a cycle that the chip stream
-leaves free.
+``mng_corr`` owns the port of ``u_code`` through ``code_men``, ``code_wen``,
+``code_ren``, ``code_mem_addr[8:0]``, ``code_mem_din[15:0]`` and
+``code_mem_bm[15:0]`` (all registered), and captures ``code_mem_dout[15:0]``
+in a read register that is its only load. The chip stream has priority. An
+AXI access is made in a cycle that the chip stream leaves free. A write is
+acknowledged two cycles after its free cycle, and a read four cycles after,
+with its data held in a register of its own while ``code_ack`` is high.
+``u_cg_corr`` stays enabled while ``code_req`` or ``code_ack`` is high.
+
+``hist_rd_en`` reads all four banks. A bank that has no new word to give
+re-reads its last one. At small P some words are never read by the stream;
+they are cleared by a sweep in cycles that the clear port leaves free, so at
+P = 256 ``cleared`` can come a few cycles after the last result.
+
+Each lane has two pipeline stages: the gated sum of its four taps (18 bits),
+then the 28-bit accumulate. Per-group copies of the chip gates, the window
+shift and the window taps are written as separate registers with the
+``keep`` attribute, because synthesis would otherwise merge them back into
+one register that drives every lane.
 
 ``mng_sf`` (clock from ``u_cg_sf``):
 
@@ -352,11 +369,13 @@ SRAM inputs. Address and data hold is up to 1.0 ns at the slow corner, so
 inputs driven from nearby flops need hold cells. ``clk_cfg`` to ``u_code``
 paths see the skew of two separate trees.
 
-Record port. ``rec_ready`` has 4.1 ns to its flop, and ``rec_*`` outputs leave
-straight from flops.
-
-Register port. The AXI ports have 9.5 ns outside the block, which leaves
-17.40 - 9.5 - 0.52 = 7.38 ns inside for each direction.
+Port budgets. The ``rec_*`` and ``s_axi_*`` delays count from the mean clock
+arrival at our registers, because the top balances our tree to its
+neighbours, so our insertion delay cancels and only the skew of the port
+register against the mean is lost. ``rec_ready`` has 8.70 - 4.3 - 0.26 =
+4.14 ns to its flop, and the ``rec_*`` outputs 4.54 ns from their flops, which
+therefore sit at the east edge. The AXI ports have
+17.40 - 9.5 - 0.52 = 7.38 ns inside the block in each direction.
 
 Photon port. The budget is against the ``clk_ts`` pin, and even a 1 ns tree
 leaves hold on every ``ph_*`` input about 0.4 ns short at the slow corner. Each
