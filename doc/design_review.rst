@@ -70,6 +70,43 @@ DR-13 high     ``rst_cfg_n`` during a search, then a new        The enable clear
                final clear can erase the next set.              the enable clear.
 ===== ======== ================================================ ================================================ ===========================
 
+Review of the specification
+---------------------------
+
+The written specification and interface were reviewed again, with only the
+requirement and those two documents, because they changed the reset scheme
+and the background divisor.
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-14 high     At P mod 4 = 1 the group across the wrap needs   The realigner keeps a deeper read lead per bank  Correlator unit test at
+               two bank-0 words, and an aligned pass boundary   (six cycles), so no group waits for a word.      P = 257 to 259, 2045 and
+               gives no spare read, so one word of look-ahead                                                    random P; ``p2047``
+               runs dry (P = 257, h0 = 2).
+DR-15 high     Forwarding registers that shift only with        W1 to W3 carry valid bits that shift every       ``repeat``, ``enable``
+               photons keep a stale count through a clear, and  cycle, and the fold gate stays open until they
+               the first photon after it adds to that count.    drain.
+DR-16 medium   A reset takes up to three cycles to act, so      The interface states the window and the free     ``resets``
+               transfers in those cycles complete, against      outcomes within it.
+               wording that implied an immediate effect.
+DR-17 medium   A code write in flight when ``rst_core_n``       It answers SLVERR, and the word may or may not   ``resets``
+               asserts is made but answered SLVERR.             have been written, as the interface states.
+DR-18 medium   A single code read register shared with the      The AXI read data has a register of its own,     ``code``
+               chip stream could return a chip word to AXI.     held while ``code_ack`` is high.
+DR-19 low      The window fill was under-counted.               The budget now uses figures counted in           ``workload``
+                                                                simulation: 4,177 cycles at P = 2,048.
+DR-20 low      Scan shift writes random data into ``u_code``.   The interface says to reload the code and reset  Scan shift simulation
+                                                                after scan test.                                 (not yet written)
+DR-21 low      Byte strobes on a clamped field were ambiguous.  Strobes merge first, then the field is clamped.  ``axi``
+DR-22 low      The first window start after reset, and a        After ``rst_core_n`` the first search uses       ``enable``
+               disable during the fold drain, had no outcome.   ``WINDOW``. A swap that was taken is searched.
+===== ======== ================================================ ================================================ ===========================
+
+One reported case did not hold. It took the port budgets to include our full
+insertion delay, but the ``rec_*`` and ``s_axi_*`` delays count from the mean
+clock arrival at our registers, so only the skew against that mean is lost.
+
 Checked and found to hold: the forwarding window of exactly three in-flight
 writes, the circular correlation with the chip stream started ``LANES * n``
 chips earlier in pass n, the straddle masks at pass boundaries, the clear

@@ -1,0 +1,56 @@
+# Views, threads and the checks that every stage repeats
+
+set_thread_count $::env(NUM_THREADS)
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $kit_dir/sg13g2_sram/lef/$sram_2p.lef
+read_lef $kit_dir/sg13g2_sram/lef/$sram_1p.lef
+read_liberty $cell_lib
+read_liberty $kit_dir/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib
+read_liberty $kit_dir/sg13g2_sram/lib/${sram_1p}_slow_1p08V_125C.lib
+
+# The SDC is read with its messages captured, because a name that matches nothing
+# is only a warning in OpenSTA and must stop the flow here.
+proc read_constraints {} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $::sdc_file} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    utl::error FLW 1 "SDC: $message"
+  }
+  foreach line [split $log "\n"] {
+    if {[regexp {not found|matches nothing|no match|object .* not} $line]} {
+      utl::error FLW 2 "SDC names an object that does not exist: $line"
+    }
+  }
+}
+
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 3 "[llength $open] supply pins unconnected, first [lrange $open 0 4]"
+  }
+  puts "Supply pins: all connected"
+}
+
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set log [utl::teeStringEnd]
+  if {[regexp -line {^Warning: There (is|are) \d+ (unconstrained endpoint|register|unclocked|combinational loop|generated clock|pins? with multiple clocks)} $log]} {
+    utl::error FLW 4 "timing is not fully constrained (see above)"
+  }
+}
+
+proc write_checkpoint {name} {
+  write_db $::build_dir/$name.odb
+}

@@ -1,0 +1,71 @@
+# Flow settings for mangerite_alt, by stage
+
+set design_name mangerite_alt
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+set sdc_file $project_dir/constraints/mangerite_alt.sdc
+
+# Kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_2p RM_IHPSG13_2P_512x16_c2_bm_bist
+set sram_1p RM_IHPSG13_1P_512x16_c2_bm_bist
+set site CoreSite
+
+# Floorplan
+set utilization 0.53
+set utilization_tolerance 0.03
+set aspect_ratio 1.5
+set core_margin {10.08 11.34}
+set channel_width 250.0
+set macro_spacing 20.0
+set macro_halo 10.0
+set row_min_width 80.0
+set code_in_row_min_width 1930.0
+set code_band_gap 40.0
+
+# Pins, by side; north pins sit over the channel
+set west_pins {clk_ts rst_ts_n ph_*}
+set east_pins {rec_*}
+set north_pins {clk_core clk_cfg rst_core_n rst_cfg_n s_axi_* scan_en test_mode scan_in* scan_out*}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Routing
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set route_layers Metal2-Metal5
+set supply_pin_layer TopMetal1
+set chip_layers {TopMetal2}
+set track_pitch {0.48 0.42}
+
+# Power grid
+set rail_width 0.44
+set core_strap_layer TopMetal1
+set core_strap_width 4.0
+set core_strap_pitch 75.6
+set core_strap_offset 13.6
+set band_strap_layer Metal5
+set band_strap_width 2.0
+set band_strap_pitch 75.6
+# Metal5 straps run mid-row, clear of the rails that stack up to TopMetal1
+set band_strap_offset 39.69
+set sram_strap_width 2.0
+set sram_strap_pitch 15.0
+
+# Placement
+set place_density 0.62
+set strip_depth 30.0
+
+# Unit guides: instance pattern and box in the middle band (x and y as fractions, west to east, south to north)
+set unit_guides {
+  u_ph_fifo*  {{0.00 0.06 0.0 1.0}}
+  u_fold*     {{0.06 0.24 0.0 1.0}}
+  u_corr*     {{0.24 0.76 0.0 0.7} {0.24 0.42 0.7 1.0} {0.58 0.76 0.7 1.0}}
+  u_axi*      {{0.42 0.58 0.7 1.0}}
+  u_seq*      {{0.76 0.82 0.0 1.0}}
+  u_sf*       {{0.82 0.94 0.0 1.0}}
+  u_rec*      {{0.94 1.00 0.0 1.0}}
+}

@@ -1,0 +1,79 @@
+# Mangerite-ALT, flat block
+include = "signoff/mangerite_alt.limits.toml"
+design = "design.json"
+
+# clk_cfg comes from the same root as clk_core at half its rate, rising edges aligned at the ports
+related_clocks = [["clk_cfg", "clk_core"]]
+
+[files]
+synth = "build/mangerite_alt/synth.v"
+odb = "build/mangerite_alt/final.odb"
+gds = "build/mangerite_alt/final.gds"
+
+# One SDC for both modes; it reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/mangerite_alt.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mangerite_alt.sdc"]
+
+# Port drive and load, one for every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan ports in functional mode, at north centre with the AXI port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 9.5]
+output_ns = [0.0, 9.5]
+
+# Scan shift, every port within 10 ns of its clock at the tester
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after global placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# Photon FIFO between clk_ts and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ph_fifo.write_gray", "u_ph_fifo.read_gray"]
+reason = "Gray write and read pointers of the photon FIFO, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ph_fifo.store"]
+reason = "FIFO words, read by clk_core only once the synchronized write pointer shows them written"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_ts_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released by its own domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_ts_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses the reset synchronizers, and the tester holds every reset inactive"
+
+[power]
+mode = "func"
