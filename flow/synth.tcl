@@ -16,6 +16,10 @@ foreach lib $sram_libs { yosys read_liberty -lib $lib }
 
 # RTL
 set slang_args [list --top $top --threads $::env(NUM_THREADS)]
+# The lane count can be set for a trial synthesis; the RTL default is the chosen one
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+  lappend slang_args -G LANES=$::env(LANES)
+}
 foreach dir [dict get $design inc] { lappend slang_args -I $dir }
 if {[dict exists $design defines]} {
   dict for {name value} [dict get $design defines] { lappend slang_args -D $name=$value }
@@ -41,16 +45,15 @@ foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 yosys dfflibmap -liberty $cell_lib {*}$dont_use_args
 yosys opt
 
-# Delay-oriented mapping, since the default script leaves slow logic on this kit
+# Mapping for the clock period. ABC's stock script with a delay target gave
+# fewer cells and no worse placed slack than a script with its own buffering.
 yosys setundef -zero
 set period_ps [expr {int($::env(CORE_PERIOD_NS) * 1000)}]
 set constr [open $out/abc.constr w]
 puts $constr "set_driving_cell sg13g2_buf_4"
 puts $constr "set_load 6.0"
 close $constr
-yosys abc -liberty $cell_lib {*}$dont_use_args -D $period_ps \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
-  -constr $out/abc.constr
+yosys abc -liberty $cell_lib {*}$dont_use_args -D $period_ps -constr $out/abc.constr
 yosys splitnets
 yosys opt_clean -purge
 

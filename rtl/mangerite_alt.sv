@@ -1,6 +1,6 @@
 // Mangerite-ALT, one beam's coded photon-counting altimeter processor
 module mangerite_alt #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        clk_core,
   input  logic        clk_cfg,
