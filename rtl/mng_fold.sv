@@ -2,9 +2,9 @@
 //
 // Each accepted photon gets rel = time - epoch (mod 2^24) and then bin = rel mod P,
 // where P is the period of the set that the photon is tagged for. The reduction
-// runs as eight radix-4 steps, two per stage, each comparing the partial
-// remainder with P, 2P and 3P at once. The bin is read on port B of its bank, and
-// the saturated count is written on port A three edges after the read. The three
+// runs as eight radix-4 steps, one per stage, each comparing the partial remainder
+// with P, 2P and 3P at once. The bin is read on port B of its bank, and the
+// saturated count is written on port A three edges after the read. The three
 // writes still in flight (W1 to W3) are compared with the photon's set, bank and
 // word one cycle ahead, and the newest match replaces the SRAM data.
 module mng_fold (
@@ -71,10 +71,30 @@ module mng_fold (
     end
   end
 
-  // Stage 1: time relative to the epoch
+  // Stage 1: time relative to the epoch and the first step
+  //
+  // The first step works on rel[23:14], whose borrow from the low bits arrives
+  // late. We reduce both candidates (with and without the borrow) and pick one at
+  // the end, so that the subtraction and the first step fit one cycle.
   logic        s1_valid;
   logic        s1_set;
-  logic [23:0] s1_rel;
+  logic [10:0] s1_rem;
+  logic [13:0] s1_low;
+  logic [14:0] low_difference;
+  logic [9:0]  high_difference;
+  logic [9:0]  high_borrowed;
+  logic [11:0] s0_period;
+  logic [13:0] s0_period3;
+  logic [10:0] high_rem;
+  logic [10:0] high_borrowed_rem;
+
+  assign low_difference = {1'b0, word_time[13:0]} - {1'b0, epoch[13:0]};
+  assign high_difference = word_time[23:14] - epoch[23:14];
+  assign high_borrowed = word_time[23:14] + ~epoch[23:14];
+  assign s0_period = set_period[accumulate_set];
+  assign s0_period3 = set_period3[accumulate_set];
+  assign high_rem = reduce_step({3'b000, high_difference}, s0_period, s0_period3);
+  assign high_borrowed_rem = reduce_step({3'b000, high_borrowed}, s0_period, s0_period3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,66 +106,48 @@ module mng_fold (
 
   always_ff @(posedge clk) begin
     s1_set <= accumulate_set;
-    s1_rel <= word_time - epoch;
+    s1_rem <= low_difference[14] ? high_borrowed_rem : high_rem;
+    s1_low <= low_difference[13:0];
   end
 
-  // Stages 2 to 5: reduction modulo P
-  logic [3:0]       r_valid;
-  logic [3:0]       r_set;
-  logic [3:0][10:0] r_rem;
-  logic [11:0]      r1_low;
-  logic [7:0]       r2_low;
-  logic [3:0]       r3_low;
-  logic [11:0]      s1_period;
-  logic [13:0]      s1_period3;
-  logic [3:0][11:0] r_period;
-  logic [3:0][13:0] r_period3;
-  logic [10:0]      r1_half;
-  logic [10:0]      r2_half;
-  logic [10:0]      r3_half;
-  logic [10:0]      r4_half;
+  // Stages 2 to 8: one step each, two bits of rel at a time
+  localparam int STEPS = 7;
 
-  assign s1_period = set_period[s1_set];
-  assign s1_period3 = set_period3[s1_set];
+  logic [STEPS-1:0]       r_valid;
+  logic [STEPS-1:0]       r_set;
+  logic [STEPS-1:0][10:0] r_rem;
+  logic [STEPS-1:0][13:0] r_low;
+  logic [STEPS-1:0]       step_set;
+  logic [STEPS-1:0][10:0] step_rem;
+  logic [STEPS-1:0][13:0] step_low;
 
   always_comb begin
-    for (int i = 1; i < 4; i++) begin
-      r_period[i] = set_period[r_set[i-1]];
-      r_period3[i] = set_period3[r_set[i-1]];
-    end
-    r_period[0] = s1_period;
-    r_period3[0] = s1_period3;
+    step_set = {r_set[STEPS-2:0], s1_set};
+    step_rem = {r_rem[STEPS-2:0], s1_rem};
+    step_low = {r_low[STEPS-2:0], s1_low};
   end
-
-  assign r1_half = reduce_step({3'b000, s1_rel[23:14]}, r_period[0], r_period3[0]);
-  assign r2_half = reduce_step({r_rem[0], r1_low[11:10]}, r_period[1], r_period3[1]);
-  assign r3_half = reduce_step({r_rem[1], r2_low[7:6]}, r_period[2], r_period3[2]);
-  assign r4_half = reduce_step({r_rem[2], r3_low[3:2]}, r_period[3], r_period3[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= '0;
     end else begin
-      r_valid <= {r_valid[2:0], s1_valid};
+      r_valid <= {r_valid[STEPS-2:0], s1_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    r_set <= {r_set[2:0], s1_set};
-    r_rem[0] <= reduce_step({r1_half, s1_rel[13:12]}, r_period[0], r_period3[0]);
-    r_rem[1] <= reduce_step({r2_half, r1_low[9:8]}, r_period[1], r_period3[1]);
-    r_rem[2] <= reduce_step({r3_half, r2_low[5:4]}, r_period[2], r_period3[2]);
-    r_rem[3] <= reduce_step({r4_half, r3_low[1:0]}, r_period[3], r_period3[3]);
-    r1_low <= s1_rel[11:0];
-    r2_low <= r1_low[7:0];
-    r3_low <= r2_low[3:0];
+    for (int i = 0; i < STEPS; i++) begin
+      r_set[i] <= step_set[i];
+      r_rem[i] <= reduce_step({step_rem[i], step_low[i][13:12]}, set_period[step_set[i]], set_period3[step_set[i]]);
+      r_low[i] <= {step_low[i][11:0], 2'b00};
+    end
   end
 
-  // Stage 5 holds the bin and drives the read address
-  assign read_valid = r_valid[3];
-  assign read_set = r_set[3];
-  assign read_bank = r_rem[3][1:0];
-  assign read_word = r_rem[3][10:2];
+  // The last step stage holds the bin and drives the read address
+  assign read_valid = r_valid[STEPS-1];
+  assign read_set = r_set[STEPS-1];
+  assign read_bank = r_rem[STEPS-1][1:0];
+  assign read_word = r_rem[STEPS-1][10:2];
 
   // Read in flight, forwarding compare formed one cycle ahead
   logic        b_valid;
@@ -172,7 +174,7 @@ module mng_fold (
       c_valid <= 1'b0;
       w_valid <= '0;
     end else begin
-      b_valid <= r_valid[3];
+      b_valid <= r_valid[STEPS-1];
       c_valid <= b_valid;
       w_valid <= {w_valid[0], c_valid};
     end

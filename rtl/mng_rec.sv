@@ -1,9 +1,15 @@
 // Record queue
 //
-// Four records wait for the formatter in a shift queue whose head drives
-// rec_valid and rec_data straight from flops. A record pushed while four are
-// queued and none leaves in that cycle is dropped and counted, and the next
-// record that is queued carries the records-lost flag (bit 57).
+// Up to four records wait for the formatter: one in the head register, which
+// drives rec_valid and rec_data straight from flops, and up to three behind it in
+// a ring of four slots. A record pushed while four are queued and none leaves in
+// that cycle is dropped and counted, and the next record that is queued carries
+// the records-lost flag (bit 57).
+//
+// rec_ready arrives late in the cycle, so only the head, the ring pointers and the
+// lost flags depend on it. A push behind the head is always written into the
+// ring slot after the last one in use, whether or not the head leaves, which is
+// why the ring has a spare slot.
 module mng_rec (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,75 +24,82 @@ module mng_rec (
   output logic [15:0] records_lost
 );
 
-  logic [3:0]       entry_valid;
-  logic [3:0][63:0] entry_data;
-  logic             take;
-  logic             drop;
+  logic             head_valid;
+  logic [63:0]      head_data;
+  logic [3:0][63:0] slot_data;
+  logic [1:0]       read_index;
+  logic [1:0]       ring_count;
+  logic             ring_empty;
+  logic             full;
   logic             lost_pending;
-  logic [3:0]       shifted_valid;
-  logic [3:0][63:0] shifted_data;
+  logic             dropped;
   logic [63:0]      queued_data;
-  logic [3:0]       free_slot;
+  logic [63:0]      head_stay;
+  logic [63:0]      head_take;
 
-  assign take = entry_valid[0] && rec_ready;
-  assign drop = push && entry_valid[3] && !take;
+  assign ring_empty = (ring_count == 2'd0);
+  assign full = head_valid && (ring_count == 2'd3);
 
   always_comb begin
     queued_data = push_data;
     queued_data[57] = lost_pending;
   end
 
-  // Shift on take, then write the push into the first free entry
-  always_comb begin
-    if (take) begin
-      shifted_valid = {1'b0, entry_valid[3:1]};
-      shifted_data = {entry_data[3], entry_data[3:1]};
-    end else begin
-      shifted_valid = entry_valid;
-      shifted_data = entry_data;
+  // Ring slots, written on every push behind the head
+  always_ff @(posedge clk) begin
+    if (push && head_valid) begin
+      slot_data[read_index + ring_count] <= queued_data;
     end
   end
 
-  assign free_slot = ~shifted_valid & {shifted_valid[2:0], 1'b1};
+  // Head, with both candidates formed from flops
+  assign head_stay = head_valid ? head_data : queued_data;
+  assign head_take = ring_empty ? queued_data : slot_data[read_index];
+
+  always_ff @(posedge clk) begin
+    head_data <= rec_ready ? head_take : head_stay;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (push) begin
-      entry_valid <= shifted_valid | free_slot;
+      head_valid <= 1'b0;
+      read_index <= '0;
+      ring_count <= '0;
+    end else if (head_valid && rec_ready) begin
+      head_valid <= !ring_empty || push;
+      if (!ring_empty) begin
+        read_index <= read_index + 2'd1;
+        ring_count <= ring_count - 2'd1 + 2'(push);
+      end
     end else begin
-      entry_valid <= shifted_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (push && free_slot[i]) begin
-        entry_data[i] <= queued_data;
-      end else begin
-        entry_data[i] <= shifted_data[i];
+      head_valid <= head_valid || push;
+      if (push && head_valid && !full) begin
+        ring_count <= ring_count + 2'd1;
       end
     end
   end
 
   // Lost records
+  //
+  // The counter counts a drop one cycle late, from a flag, to keep its carry chain
+  // off the rec_ready path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_pending <= 1'b0;
+      dropped <= 1'b0;
       records_lost <= '0;
     end else begin
-      if (drop) begin
-        lost_pending <= 1'b1;
-      end else if (push) begin
-        lost_pending <= 1'b0;
+      dropped <= push && full && !rec_ready;
+      if (push) begin
+        lost_pending <= full && !rec_ready;
       end
-      if (drop && !(&records_lost)) begin
+      if (dropped && !(&records_lost)) begin
         records_lost <= records_lost + 16'd1;
       end
     end
   end
 
-  assign rec_valid = entry_valid[0];
-  assign rec_data = entry_data[0];
+  assign rec_valid = head_valid;
+  assign rec_data = head_data;
 
 endmodule

@@ -3,8 +3,8 @@
 // After a reset or an enable, and once any running search has finished, we zero
 // every word of both histogram sets and then count epoch markers into set 0. At
 // the marker that ends an integration period the sets swap, provided the other
-// set is clear and the previous decision is made, and ten cycles later, when the
-// fold writes of the old set have drained, mng_corr and mng_sf start on it with
+// set is clear and the previous decision is made, and thirteen cycles later, when
+// the fold writes of the old set have drained, mng_corr and mng_sf start on it with
 // the settings latched when that set began. The decision becomes a record, and the
 // five gate enables are driven from flops one cycle ahead of their sinks.
 module mng_seq (
@@ -79,7 +79,7 @@ module mng_seq (
   output logic              sf_clock_en
 );
 
-  localparam int START_CYCLE = 10;
+  localparam int START_CYCLE = 13;
 
   typedef enum logic [1:0] {
     MODE_OFF,
@@ -118,6 +118,8 @@ module mng_seq (
   logic          marker;
   logic          photon;
   logic          first_marker;
+  logic          period_last;
+  logic [17:0]   epoch_count_after;
   logic          period_end;
   logic          swap_ready;
   logic          swap;
@@ -204,8 +206,12 @@ module mng_seq (
 
   // Integration period and swap
   assign epoch_count_next = {1'b0, epoch_count} + 17'd1;
+
+  // The period-end compare for the next marker is made a marker ahead, because
+  // the swap enables most registers of this unit and cannot wait for a carry chain
+  assign epoch_count_after = {2'b00, epoch_count} + 18'd2;
   assign first_marker = marker && !started;
-  assign period_end = marker && started && (epoch_count_next >= {1'b0, accumulate_epochs});
+  assign period_end = marker && started && period_last;
   assign swap_ready = (set_state[!accumulate_set] == SET_CLEAN) && (search_phase == SEARCH_IDLE);
   assign swap = period_end && swap_ready;
 
@@ -214,6 +220,7 @@ module mng_seq (
       started <= 1'b0;
       accumulate_set <= 1'b0;
       epoch_count <= '0;
+      period_last <= 1'b0;
       overrun <= 1'b0;
       saturated <= '0;
       set_state[0] <= SET_DIRTY;
@@ -238,6 +245,7 @@ module mng_seq (
         started <= 1'b1;
         accumulate_set <= first_marker ? 1'b0 : !accumulate_set;
         epoch_count <= '0;
+        period_last <= (int_epochs[15:1] == '0);
         overrun <= 1'b0;
         saturated[first_marker ? 1'b0 : !accumulate_set] <= 1'b0;
         set_state[first_marker ? 1'b0 : !accumulate_set] <= SET_ACCUMULATE;
@@ -249,6 +257,7 @@ module mng_seq (
         accumulate_min_excess <= min_excess;
       end else if (marker && started) begin
         epoch_count <= epoch_count_next[16] ? 16'hFFFF : epoch_count_next[15:0];
+        period_last <= (epoch_count_after >= {2'b00, accumulate_epochs});
         if (period_end) begin
           overrun <= 1'b1;
         end
