@@ -42,7 +42,7 @@ $(B)/floorplan.stamp: STAGE_INPUTS = $(B)/synth.v flow/floorplan.tcl $(COMMON)
 $(B)/floorplan.stamp: $(B)/synth.v
 $(B)/pdn.stamp: STAGE_INPUTS = $(B)/floorplan.odb flow/pdn.tcl $(COMMON)
 $(B)/pdn.stamp: $(B)/floorplan.odb
-$(B)/place.stamp: STAGE_INPUTS = $(B)/pdn.odb flow/place.tcl flow/layout_image.py $(COMMON)
+$(B)/place.stamp: STAGE_INPUTS = $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(COMMON)
 $(B)/place.stamp: $(B)/pdn.odb
 
 $(B)/synth.v: $(B)/synth.stamp
@@ -51,7 +51,7 @@ $(B)/synth.v: $(B)/synth.stamp
 
 $(B)/floorplan.odb: $(B)/floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl > $(B)/floorplan.log 2>&1 || { tail -30 $(B)/floorplan.log; exit 1; }
-	@grep -E "^(Area|Floorplan|Code memory)" $(B)/floorplan.log
+	@grep -E "^(Area|Floorplan|Code memory|Scan flops)" $(B)/floorplan.log
 
 $(B)/pdn.odb: $(B)/pdn.stamp
 	$(OPENROAD) flow/pdn.tcl > $(B)/pdn.log 2>&1 || { tail -30 $(B)/pdn.log; exit 1; }

@@ -88,8 +88,8 @@ if {$mode eq "func"} {
   set_input_delay -clock clk_ts -max 4.5 [get_ports ph_*]
   set_input_delay -clock clk_ts -min 0.4 [get_ports ph_*]
 
-  # Scan ports sit at north centre with the AXI port and get its budget
-  set port_budget 9.5
+  # Scan ports carry no data in this mode, so each gets half of its chain's clock period
+  set port_budget {}
 } else {
   # Scan shift: the tester drives and samples every port within 10 ns of its clock
   set port_budget 10.0
@@ -106,10 +106,14 @@ if {$mode eq "func"} {
 }
 
 foreach {bits outside} $scan_chains {
+  set budget $port_budget
+  if {$budget eq ""} {
+    set budget [expr {[get_property [get_clocks [lindex $outside 1]] period] / 2.0}]
+  }
   foreach bit $bits {
-    set_input_delay {*}$outside -max $port_budget [get_ports scan_in[$bit]]
+    set_input_delay {*}$outside -max $budget [get_ports scan_in[$bit]]
     set_input_delay {*}$outside -min 0.0 [get_ports scan_in[$bit]]
-    set_output_delay {*}$outside -max $port_budget [get_ports scan_out[$bit]]
+    set_output_delay {*}$outside -max $budget [get_ports scan_out[$bit]]
     set_output_delay {*}$outside -min 0.0 [get_ports scan_out[$bit]]
   }
 }

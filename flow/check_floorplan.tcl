@@ -212,18 +212,36 @@ if {![llength $scan_flops]} {
     set length 0
     set reached ""
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+      # Repair may put buffers on a chain net, so the search follows them
       set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set next [[[$iterm getInst] findITerm Q] getNet]
-          incr length
-          break
+      set nets [list $net]
+      set seen {}
+      while {[llength $nets] && $next eq "NULL"} {
+        set nets [lassign $nets here]
+        dict set seen $here 1
+        foreach iterm [$here getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set next [[[$iterm getInst] findITerm Q] getNet]
+            incr length
+            break
+          }
+          if {[string match sg13g2_buf_* [$master getName]] && [$iterm isInputSignal]} {
+            set out [[[$iterm getInst] findITerm X] getNet]
+            if {$out ne "NULL" && ![dict exists $seen $out]} {
+              lappend nets $out
+            }
+          }
+        }
+        if {$next eq "NULL"} {
+          foreach port [$here getBTerms] {
+            if {[$port getIoType] eq "OUTPUT" && ($reached eq "" || [string match scan_out* [$port getName]])} {
+              set reached [$port getName]
+            }
+          }
         }
       }
       if {$next eq "NULL"} {
-        foreach port [$net getBTerms] {
-          if {[$port getIoType] eq "OUTPUT"} { set reached [$port getName] }
-        }
         break
       }
       set net $next

@@ -185,6 +185,18 @@ set_io_pin_constraint -pin_names $east_names -region [format "right:%.2f-%.2f" $
 set_io_pin_constraint -pin_names $north_names -region [format "top:%.2f-%.2f" [expr {$channel_lx + $macro_halo}] [expr {$channel_ux - $macro_halo}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1.0
 
+# Scan flops replace the plain ones here, because scan_replace stops on this kit
+# once the power grid exists. The chains are stitched after global placement.
+set_dft_config -max_chains 10 -clock_mixing no_mix
+scan_replace
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+puts "Scan flops: $scan_flops"
+
 puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, middle band %.1f um" \
   $die_width $die_height $core_width $core_height [expr {$band_uy - $band_ly}]]
 write_checkpoint floorplan

@@ -93,6 +93,7 @@ foreach {pattern fractions} $unit_guides {
 # Global placement. Timing-driven mode is left off, as it stalls on this kit once scan flops are in.
 global_placement -density $place_density
 write_checkpoint gpl
+source $flow_dir/scan_stitch.tcl
 check_constrained
 
 # Tie cells, one for each eight neighbouring loads. Every kit flop has a reset
@@ -162,6 +163,10 @@ foreach tie [[ord::get_db_block] getInsts] {
 # Slew, capacitance and fanout, then legal placement
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on placement parasitics, ahead of the clock tree
+estimate_parasitics -placement
+repair_timing -setup -verbose
 global_connect
 detailed_placement
 optimize_mirroring

@@ -25,12 +25,12 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# Scan ports in functional mode, at north centre with the AXI port
+# Scan ports in functional mode carry no data and get half of their chain's clock period
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 9.5]
-output_ns = [0.0, 9.5]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # Scan shift, every port within 10 ns of its clock at the tester
 [[timing.port]]
