@@ -42,9 +42,10 @@ mng_reset_sync      several          Reset synchronizer with test bypass
 
 The lane count is the parameter ``LANES`` of ``mng_corr``. Only the smallest
 value for each pass count uses every lane: 24, 26, 29, 32 and 37 lanes give 11,
-10, 9, 8 and 7 passes. We plan 32 and set the final value from the first
+10, 9, 8 and 7 passes. We planned 32 and set the final value from the first
 placed cell count, taking the one of these five that comes nearest 31,000
-cells.
+cells. Every value placed above the estimate (39,660 components at 24 lanes,
+44,325 at 32, run r01), so ``LANES`` is 24 and an update takes 11 passes.
 
 Photon path
 -----------
@@ -57,17 +58,19 @@ only fills while the fold unit is held in reset, and a word that finds it full
 is dropped.
 
 The fold unit subtracts the epoch time modulo 2\ :sup:`24` and reduces the
-difference modulo P in eight radix-4 steps, two per pipeline stage. Each step
+difference modulo P in eight radix-4 steps, one per pipeline stage. Each step
 compares the remainder with P, 2P and 3P at the same weight and subtracts the
 largest that fits, which is the same as 16 conditional subtracts of ``P << 15``
-down to ``P``. Four chained 13-bit compares would not fit one stage. P and 3P
+down to ``P``. The first stage forms the epoch difference and the first step
+together, reducing both possible upper halves (with and without the borrow
+from the low 14 bits) and picking one at the end. P and 3P
 are held for each set in ``mng_seq`` and picked by each word's set bit. Bin b
 lives in bank ``b mod 4`` at word ``b div 4``.
 
-The fold pipeline is: FIFO word, relative time, four reduction stages, read
-address, read in flight, read register with forward and increment, then the
-write register W1. The last write of the old set leaves the pipeline 7 cycles
-after the swap marker, and the search starts 10 cycles after it.
+The fold pipeline is: FIFO word, eight reduction stages, read address, read
+in flight, read register with forward and increment, then the write register
+W1. The last write of the old set leaves the pipeline 10 cycles after the swap
+marker, and the search starts 13 cycles after it.
 
 Increment loop
 --------------
@@ -129,45 +132,53 @@ that no register drives more than one group of eight lanes.
 Surface finder
 --------------
 
-The surface finder keeps the running peak and its index, the sum of all 256
-results and the results on either side of the peak. The results arrive in
-hypothesis order, so the neighbours of the peak follow it across pass
-boundaries too. After the last result it subtracts the peak and its guard from
-the sum and divides by the off-peak count, 253 inside the window or 254 at its
-edges. Both divisors are constants, so the quotient is a multiply by a
-reciprocal, built from shifts and adds over two pipeline cycles, with no
-divider. The result is exact for every off-peak sum below 2\ :sup:`36`.
+The surface finder keeps the running peak and its index, and the off-peak
+sum as the results stream in, in hypothesis order. When a new peak arrives at
+result i, the off-peak sum restarts from the running sum as it stood before
+result i - 1, the result right after the peak is skipped, and every later one
+is added, so no subtraction is needed after the last result. The sum is
+divided by the off-peak count, 253 inside the window or 254 at its edges. Both
+divisors are constants, so the quotient is a multiply by a reciprocal: one
+carry-save cycle reduces the partial products to two rows, and three 23-bit
+adds with registered carries finish it, with no divider. The result is exact
+for every off-peak sum below 2\ :sup:`36`.
 
 The excess over the background is squared by a radix-4 digit-serial squarer as
 in "A Fixed-Point Digit Serial Squaring Algorithm Using an Arbitrary Radix
 Number System", chapter 5: 14 cycles for 28 bits, one radix-4 digit a cycle.
-The product of threshold and background is formed alongside. A negative excess
-counts as zero and never detects.
+The product of threshold and background is formed alongside in carry-save
+form. A negative excess counts as zero and never detects. Every wide add is cut
+by a register into pieces of about 20 bits, because synthesis maps adders as
+ripple chains at this clock.
 
 Cycle budget
 ------------
 
-At P = 2,048 and 32 lanes the tracking update has 4,200 cycles from the swap.
+At P = 2,048 the requirement gives 4,200 cycles from the swap at 32 lanes,
+and the limits allow 104 cycles beyond the passes at any accepted lane count.
 The figures below were counted in simulation of the RTL.
 
-=========================================== ======
-Step                                        Cycles
-=========================================== ======
-Swap marker to search start (fold drain)    10
+=========================================== ========= =========
+Step                                        32 lanes  24 lanes
+=========================================== ========= =========
+Swap marker to search start (fold drain)    13        13
 Window fill: setup 2, bank read lead 6,
-9 shifts of four bins                       17
-Bin stream, 8 passes of 512                 4,096
-Last accumulate and result copy             2
-Result scan after the last pass             32
-Surface finder: off-peak sum 1, reciprocal
-2, start 1, squaring 14, test 1, done 1     20
-Total                                       4,177
-=========================================== ======
+9 shifts of four bins                       17        17
+Bin stream, passes of 512                   4,096     5,632
+Last accumulate and result copy             2         2
+Result scan after the last pass             32        16
+Surface finder: off-peak sum 1, three
+adds 3, start 1, squaring 14, test 1, done  21        21
+Total                                       4,181     5,701
+Overhead beyond the passes                  85        69
+=========================================== ========= =========
 
-That leaves 23 cycles of margin, and the overhead beyond the passes is 81
-cycles against the 104 allowed at any accepted LANES. Where P is not a
-multiple of four, passes alternate between ``floor(P/4)`` and ``ceil(P/4)``
-cycles plus the repeated boundary cycle, which adds 4 cycles at P = 2,047.
+At 32 lanes that leaves 19 cycles of margin against 4,200. At the chosen 24
+lanes the overhead is 69 cycles against the 104 allowed; the last of the 11
+passes needs only 16 of its 24 results, so its scan is shorter. Where P is
+not a multiple of four, passes alternate between ``floor(P/4)`` and
+``ceil(P/4)`` cycles plus the repeated boundary cycle, which adds 6 cycles at
+P = 2,047 and 24 lanes.
 
 Unit boundaries
 ---------------
@@ -221,11 +232,12 @@ re-reads its last one. At small P some words are never read by the stream;
 they are cleared by a sweep in cycles that the clear port leaves free, so at
 P = 256 ``cleared`` can come a few cycles after the last result.
 
-Each lane has two pipeline stages: the gated sum of its four taps (18 bits),
-then the 28-bit accumulate. Per-group copies of the chip gates, the window
-shift and the window taps are written as separate registers with the
-``keep`` attribute, because synthesis would otherwise merge them back into
-one register that drives every lane.
+Each lane has two pipeline stages: the gated sum of its four taps (a 4:2
+carry-save and one 18-bit add), then the 28-bit accumulate, split at bit 18
+with the carry added a cycle later. Each lane has its own copy of the chip
+gates, and the window shift and taps have per-group copies. These are written
+as separate registers with the ``keep`` attribute, because synthesis would
+otherwise merge them back into one register that drives every lane.
 
 ``mng_sf`` (clock from ``u_cg_sf``):
 

@@ -111,6 +111,13 @@ module mng_corr #(
   logic [3:0][1:0] pop;
   logic [3:0][1:0] slot_bank;
   logic [3:0]    slot_second;
+  logic [12:0]   take_group_d;
+  logic [11:0]   take_dist_d;
+  logic [1:0]    take_low_d;
+  logic          take_wrap;
+  logic          take_last;
+  logic          take_past_clear;
+  logic          take_at_clear;
   logic [3:0][15:0] take_bins;
   logic [3:0][8:0] take_word;
 
@@ -198,7 +205,7 @@ module mng_corr #(
   // window and lanes
   logic [15:0]   window [WINDOW];
   logic [15:0]   window_copy [WINDOW];
-  logic [GROUPS-1:0][3:0] gate_q;
+  logic [LANES-1:0][3:0] gate_q;
   logic [GROUPS-1:0] restart_q;
   logic [GROUPS-1:0] copy_q;
   logic [GROUPS-1:0] shift_q;
@@ -296,24 +303,31 @@ module mng_corr #(
     return need;
   endfunction
 
+  // queue bank of each slot, and whether the slot takes that bank's second entry
+  function automatic logic [11:0] group_slots(input logic [11:0] distance, input logic [1:0] low);
+    logic [3:0][1:0] bank;
+    logic [3:0]      second;
+    logic            wrap;
+    logic [1:0]      cut;
+    logic [1:0]      offset;
+    wrap = distance < 12'd4;
+    cut = distance[1:0];
+    for (int i = 0; i < 4; i++) begin
+      bank[i] = low + 2'(i);
+      second[i] = 1'b0;
+      if (wrap && 2'(i) >= cut) begin
+        bank[i] = 2'(i) - cut;
+        offset = bank[i] - low;
+        second[i] = offset < cut;
+      end
+    end
+    return {second, bank};
+  endfunction
+
   assign plan_need = group_need(plan_dist, plan_low);
-  assign take_need = group_need(take_dist, take_low);
 
   always_comb begin
-    logic       wrap;
-    logic [1:0] cut;
-    logic [1:0] offset;
-    wrap = take_dist < 12'd4;
-    cut = take_dist[1:0];
-    offset = 2'd0;
     for (int i = 0; i < 4; i++) begin
-      slot_bank[i] = take_low + 2'(i);
-      slot_second[i] = 1'b0;
-      if (wrap && 2'(i) >= cut) begin
-        slot_bank[i] = 2'(i) - cut;
-        offset = slot_bank[i] - take_low;
-        slot_second[i] = offset < cut;
-      end
       take_bins[i] = slot_second[i] ? queue[slot_bank[i]][1] : queue[slot_bank[i]][0];
     end
   end
@@ -446,41 +460,57 @@ module mng_corr #(
     end else begin
       if (state == S_SETUP) begin
         take_done <= 1'b0;
-      end else if (take && take_group == groups_q - 13'd1) begin
+      end else if (take && take_last) begin
         take_done <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    take_group_d = take_group;
+    take_dist_d = take_dist;
+    take_low_d = take_low;
     if (state == S_SETUP) begin
-      take_group <= '0;
-      take_dist <= period_q - {1'b0, start_q};
-      take_low <= start_q[1:0];
+      take_group_d = '0;
+      take_dist_d = period_q - {1'b0, start_q};
+      take_low_d = start_q[1:0];
     end else if (take) begin
-      take_group <= take_group + 13'd1;
+      take_group_d = take_group + 13'd1;
       if (take_dist > 12'd4) begin
-        take_dist <= take_dist - 12'd4;
+        take_dist_d = take_dist - 12'd4;
       end else begin
-        take_dist <= take_dist - 12'd4 + period_q;
-        take_low <= take_low - period_q[1:0];
+        take_dist_d = take_dist - 12'd4 + period_q;
+        take_low_d = take_low - period_q[1:0];
       end
     end
   end
 
+  // The decode of a group is registered with it, because the pops it gives select
+  // every queue entry. The compares against groups_q and clear_group_q are made
+  // every cycle, so they hold from the first wait cycle, well before the first take.
+  always_ff @(posedge clk) begin
+    take_group <= take_group_d;
+    take_dist <= take_dist_d;
+    take_low <= take_low_d;
+    take_wrap <= take_dist_d < 12'd4;
+    take_need <= group_need(take_dist_d, take_low_d);
+    {slot_second, slot_bank} <= group_slots(take_dist_d, take_low_d);
+    take_last <= take_group_d == groups_q - 13'd1;
+    take_past_clear <= take_group_d > clear_group_q;
+    take_at_clear <= take_group_d == clear_group_q;
+  end
+
   // clears follow the last period of the stream
   always_comb begin
-    logic       wrap;
     logic [1:0] cut;
     logic [1:0] first_slot;
-    wrap = take_dist < 12'd4;
     cut = take_dist[1:0];
     for (int i = 0; i < 4; i++) begin
-      slot_cleared[i] = take && (take_group > clear_group_q || (take_group == clear_group_q && 2'(i) >= clear_slot_q));
+      slot_cleared[i] = take && (take_past_clear || (take_at_clear && 2'(i) >= clear_slot_q));
     end
     for (int k = 0; k < 4; k++) begin
       first_slot = 2'(k) - take_low;
-      if (wrap && first_slot >= cut) begin
+      if (take_wrap && first_slot >= cut) begin
         first_slot = 2'(k) + cut;
       end
       clear_first[k] = take_need[k] != 2'd0 && slot_cleared[first_slot];
@@ -510,7 +540,7 @@ module mng_corr #(
         clear_en_d[k] = 1'b0;
       end
     end
-    takes_after = !take_done && !(take && take_group == groups_q - 13'd1);
+    takes_after = !take_done && !(take && take_last);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -622,15 +652,24 @@ module mng_corr #(
   for (genvar g = 0; g < GROUPS; g++) begin : g_control
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        gate_q[g] <= '0;
         restart_q[g] <= 1'b0;
         copy_q[g] <= 1'b0;
         shift_q[g] <= 1'b0;
       end else begin
-        gate_q[g] <= gen_on ? chip_queue[3:0] & gen_mask : 4'd0;
         restart_q[g] <= restart_early;
         copy_q[g] <= copy_early;
         shift_q[g] <= take_d;
+      end
+    end
+  end
+
+  // The chip gates start the tap adders and drive 16 bits each, so every lane gets its own copy
+  for (genvar g = 0; g < LANES; g++) begin : g_gate
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gate_q[g] <= '0;
+      end else begin
+        gate_q[g] <= gen_on ? chip_queue[3:0] & gen_mask : 4'd0;
       end
     end
   end
@@ -856,7 +895,7 @@ module mng_corr #(
     mng_lane u_lane (
       .clk       (clk),
       .window_bins (taps),
-      .gate      (gate_q[lane / 8]),
+      .gate      (gate_q[lane]),
       .restart   (restart_q[lane / 8]),
       .copy      (copy_q[lane / 8]),
       .result_in (result[lane + 1]),

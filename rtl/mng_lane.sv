@@ -10,8 +10,16 @@ module mng_lane (
 );
 
   logic [3:0][15:0] addend;
+  logic [15:0]      sum_1;
+  logic [16:0]      carry_1;
+  logic [16:0]      sum_2;
+  logic [17:0]      carry_2;
   logic [17:0]      taps_sum;
-  logic [27:0]      acc;
+  logic [18:0]      acc_step;
+  logic [17:0]      acc_low;
+  logic [9:0]       acc_high;
+  logic             acc_carry;
+  logic [9:0]       high_step;
 
   // chip and pass mask
   always_comb begin
@@ -20,19 +28,32 @@ module mng_lane (
     end
   end
 
-  // the tap sum is registered so that neither add needs more than a cycle
+  // two carry-save levels, then one 18-bit add into the tap sum register
+  assign sum_1 = addend[0] ^ addend[1] ^ addend[2];
+  assign carry_1 = {(addend[0] & addend[1]) | (addend[0] & addend[2]) | (addend[1] & addend[2]), 1'b0};
+  assign sum_2 = 17'(sum_1) ^ carry_1 ^ 17'(addend[3]);
+  assign carry_2 = {(17'(sum_1) & carry_1) | (17'(sum_1) & 17'(addend[3])) | (carry_1 & 17'(addend[3])), 1'b0};
+
   always_ff @(posedge clk) begin
-    taps_sum <= 18'(addend[0]) + 18'(addend[1]) + 18'(addend[2]) + 18'(addend[3]);
+    taps_sum <= 18'(sum_2) + carry_2;
   end
 
-  // restart selects after the adder to keep its fanout off the carry path
+  // The accumulator is split at bit 18 and the carry between the halves goes in
+  // a cycle later, so the value is {acc_high, acc_low} + acc_carry * 2^18. The
+  // copy adds the pending carry through the same increment as the high half.
+  // Restart selects after the adder to keep its fanout off the carry path.
+  assign acc_step = {1'b0, acc_low} + {1'b0, taps_sum};
+  assign high_step = acc_high + 10'(acc_carry);
+
   always_ff @(posedge clk) begin
-    acc <= restart ? 28'(taps_sum) : acc + 28'(taps_sum);
+    acc_low <= restart ? taps_sum : acc_step[17:0];
+    acc_carry <= !restart && acc_step[18];
+    acc_high <= restart ? 10'd0 : high_step;
   end
 
   // result copy and scan chain
   always_ff @(posedge clk) begin
-    result <= copy ? acc : result_in;
+    result <= copy ? {high_step, acc_low} : result_in;
   end
 
 endmodule

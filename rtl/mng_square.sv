@@ -2,7 +2,9 @@
 // Algorithm Using an Arbitrary Radix Number System", chapter 5. Each cycle takes
 // the lowest radix-4 digit d of the remaining operand a = 4a' + d, adds the
 // partial square 8a'd + d^2 to the running carry and shifts four result bits out
-// to the top of the result register, so 28 bits take 14 cycles.
+// to the top of the result register, so 28 bits take 14 cycles. The running carry
+// is kept as a sum row, a carry row and the carry out of the last four bits, so a
+// cycle holds only two carry-save levels and a 4-bit add.
 module mng_square (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,12 +17,17 @@ module mng_square (
   logic        running;
   logic [3:0]  step;
   logic [27:0] rest;
-  logic [26:0] carry;
+  logic [26:0] carry_sum;
+  logic [27:0] carry_row;
+  logic        digit_carry;
   logic [25:0] upper;
   logic [29:0] left_term;
   logic [29:0] right_term;
-  logic [30:0] partial;
-  logic [30:0] total;
+  logic [30:0] sum_1;
+  logic [30:0] carry_1;
+  logic [30:0] sum_2;
+  logic [31:0] carry_2;
+  logic [4:0]  digit;
 
   // partial square of the lowest digit, from the quaternary table
   assign upper = rest[27:2];
@@ -45,8 +52,12 @@ module mng_square (
     endcase
   end
 
-  assign partial = {1'b0, left_term} + {1'b0, right_term};
-  assign total = partial + {4'd0, carry};
+  // partial square plus running carry, kept exact so that no row ever wraps
+  assign sum_1 = 31'(left_term ^ right_term ^ 30'(carry_sum));
+  assign carry_1 = {(left_term & right_term) | (left_term & 30'(carry_sum)) | (right_term & 30'(carry_sum)), 1'b0};
+  assign sum_2 = sum_1 ^ carry_1 ^ 31'(carry_row);
+  assign carry_2 = {(sum_1 & carry_1) | (sum_1 & 31'(carry_row)) | (carry_1 & 31'(carry_row)), 1'b0};
+  assign digit = 5'(sum_2[3:0]) + 5'(carry_2[3:0]) + 5'(digit_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,11 +82,15 @@ module mng_square (
   always_ff @(posedge clk) begin
     if (start) begin
       rest <= operand;
-      carry <= '0;
+      carry_sum <= '0;
+      carry_row <= '0;
+      digit_carry <= 1'b0;
     end else if (running) begin
       rest <= {2'd0, upper};
-      carry <= total[30:4];
-      result <= {total[3:0], result[55:4]};
+      carry_sum <= sum_2[30:4];
+      carry_row <= carry_2[31:4];
+      digit_carry <= digit[4];
+      result <= {digit[3:0], result[55:4]};
     end
   end
 
