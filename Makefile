@@ -20,7 +20,7 @@ B := $(BUILD_DIR)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
 
-.PHONY: all synth floorplan pdn place ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish gds ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -29,6 +29,10 @@ synth: $(B)/synth.v
 floorplan: $(B)/floorplan.odb
 pdn: $(B)/pdn.odb
 place: $(B)/placed.odb
+cts: $(B)/cts.odb
+route: $(B)/route.odb
+finish: $(B)/final.odb
+gds: $(B)/final.gds
 
 $(B):
 	mkdir -p $$(readlink -m $@)
@@ -42,7 +46,7 @@ $(B)/floorplan.stamp: STAGE_INPUTS = $(B)/synth.v flow/floorplan.tcl $(COMMON)
 $(B)/floorplan.stamp: $(B)/synth.v
 $(B)/pdn.stamp: STAGE_INPUTS = $(B)/floorplan.odb flow/pdn.tcl $(COMMON)
 $(B)/pdn.stamp: $(B)/floorplan.odb
-$(B)/place.stamp: STAGE_INPUTS = $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/layout_image.py $(COMMON)
+$(B)/place.stamp: STAGE_INPUTS = $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl flow/layout_image.py $(COMMON)
 $(B)/place.stamp: $(B)/pdn.odb
 
 $(B)/synth.v: $(B)/synth.stamp
@@ -62,6 +66,46 @@ $(B)/placed.odb: $(B)/place.stamp
 	$(KLAYOUT) -r flow/layout_image.py -rd def_file=$(B)/placed.def -rd png_file=$(B)/placed.png -rd width=1500
 
 $(B)/placed.def: $(B)/placed.odb
+
+$(B)/cts.stamp: STAGE_INPUTS = $(B)/placed.odb flow/cts.tcl $(COMMON)
+$(B)/cts.stamp: $(B)/placed.odb
+$(B)/route.stamp: STAGE_INPUTS = $(B)/cts.odb flow/route.tcl $(COMMON)
+$(B)/route.stamp: $(B)/cts.odb
+$(B)/finish.stamp: STAGE_INPUTS = $(B)/route.odb flow/finish.tcl $(COMMON)
+$(B)/finish.stamp: $(B)/route.odb
+
+$(B)/cts.odb: $(B)/cts.stamp
+	$(OPENROAD) flow/cts.tcl > $(B)/cts.log 2>&1 || { tail -30 $(B)/cts.log; exit 1; }
+	@grep -E "^(worst slack|tns|Design area)" $(B)/cts.log
+
+$(B)/route.odb: $(B)/route.stamp
+	$(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -30 $(B)/route.log; exit 1; }
+	@grep -E "^(worst slack|tns)|violations" $(B)/route.log | tail -6
+
+$(B)/final.odb: $(B)/finish.stamp
+	$(OPENROAD) flow/finish.tcl > $(B)/finish.log 2>&1 || { tail -30 $(B)/finish.log; exit 1; }
+
+$(B)/final.def: $(B)/final.odb
+$(B)/final.v: $(B)/final.odb
+
+# GDS: the DEF with the kit's cell and SRAM layouts merged in by the flow's stream utility,
+# through a copy of the platform's layer technology that names our LEF files
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STREAM_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x16_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+STREAM_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_512x16_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds
+
+$(B)/stream.lyt: $(PLATFORM_DIR)/sg13g2.lyt | $(B)
+	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
+
+$(B)/final.gds: $(B)/final.def $(B)/stream.lyt
+	$(KLAYOUT) -rd design_name=$(DESIGN) -rd in_def=$(B)/final.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/stream.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+	@grep -E "ERROR|All LEF cells" $(B)/gds.log || true
 
 # Synthesis through placement; the stages stop on an SDC name that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply pin
@@ -88,3 +132,49 @@ ci:
 
 clean:
 	rm -rf $(B)
+
+# Clock tree targets that sign-off does not measure, on a database after the tree
+.PHONY: check-clocks check-clocks-selftest scan-shift-sim scan-shift-sim-selftest xcheck-sim xcheck-sim-selftest
+LAYOUT ?= $(B)/cts.odb
+
+check-clocks: $(LAYOUT)
+	LAYOUT=$(LAYOUT) $(OPENROAD) flow/check_clocks.tcl
+
+# The check must fail on a tree with the correlator's gate bypassed
+check-clocks-selftest: $(LAYOUT)
+	LAYOUT_IN=$(LAYOUT) LAYOUT_OUT=$(B)/bypassed_gate.odb $(OPENROAD) tests/cases/clocks_bypassed_gate.tcl > $(B)/bypassed_gate_edit.log 2>&1
+	! LAYOUT=$(B)/bypassed_gate.odb $(OPENROAD) flow/check_clocks.tcl > $(B)/bypassed_gate.log 2>&1
+	@while read -r pattern; do \
+	  grep -Eq "$$pattern" $(B)/bypassed_gate.log || { echo "check-clocks-selftest: no line matches '$$pattern'"; cat $(B)/bypassed_gate.log; exit 1; }; \
+	done < tests/cases/clocks_bypassed_gate.expected
+	@echo "check-clocks-selftest: the bypassed gate was caught"
+
+# Scan shift through every chain of a netlist, against the chain lengths that placement printed
+NETLIST ?= $(B)/final.v
+SCAN_LOG ?= $(B)/place.log
+
+scan-shift-sim: $(NETLIST) $(SCAN_LOG)
+	tests/scan_shift.sh $(NETLIST) $(SCAN_LOG) $(B)/scan_shift
+
+# The simulation must fail on a netlist with chain 3 cut from its scan input
+scan-shift-sim-selftest: $(NETLIST) $(SCAN_LOG)
+	sed -f tests/cases/scan_chain_broken.sed $(NETLIST) > $(B)/scan_chain_broken.v
+	! tests/scan_shift.sh $(B)/scan_chain_broken.v $(SCAN_LOG) $(B)/scan_shift_broken > $(B)/scan_chain_broken.log 2>&1
+	@while read -r pattern; do \
+	  grep -Eq "$$pattern" $(B)/scan_chain_broken.log || { echo "scan-shift-sim-selftest: no line matches '$$pattern'"; cat $(B)/scan_chain_broken.log; exit 1; }; \
+	done < tests/cases/scan_chain_broken.expected
+	@echo "scan-shift-sim-selftest: the broken chain was caught"
+
+# No control output unknown after each reset, alone and together, in a four-state RTL simulation
+xcheck-sim: $(DESIGN_JSON) $(RTL_FILES) | $(B)
+	tests/xcheck.sh . $(B)/xcheck
+
+# The simulation must fail on a copy of the RTL whose record valid flag has lost its reset
+xcheck-sim-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
+	rm -rf $(B)/xcheck_no_reset && mkdir -p $(B)/xcheck_no_reset && cp -r rtl $(B)/xcheck_no_reset/
+	patch -s -p1 -d $(B)/xcheck_no_reset < tests/cases/xcheck_rec_valid_no_reset.patch
+	! tests/xcheck.sh $(B)/xcheck_no_reset $(B)/xcheck_no_reset/work > $(B)/xcheck_no_reset.log 2>&1
+	@while read -r pattern; do \
+	  grep -Eq "$$pattern" $(B)/xcheck_no_reset.log || { echo "xcheck-sim-selftest: no line matches '$$pattern'"; cat $(B)/xcheck_no_reset.log; exit 1; }; \
+	done < tests/cases/xcheck_rec_valid_no_reset.expected
+	@echo "xcheck-sim-selftest: the missing reset was caught"

@@ -6,9 +6,13 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $kit_dir/sg13g2_sram/lef/$sram_2p.lef
 read_lef $kit_dir/sg13g2_sram/lef/$sram_1p.lef
-read_liberty $cell_lib
-read_liberty $kit_dir/sg13g2_sram/lib/${sram_2p}_slow_1p08V_125C.lib
-read_liberty $kit_dir/sg13g2_sram/lib/${sram_1p}_slow_1p08V_125C.lib
+# Slow corner for setup, fast corner for hold
+define_corners slow fast
+foreach {corner cell_corner sram_corner} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${sram_2p}_$sram_corner.lib
+  read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${sram_1p}_$sram_corner.lib
+}
 
 # The SDC is read with its messages captured, because a name that matches nothing
 # is only a warning in OpenSTA and must stop the flow here.

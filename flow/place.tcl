@@ -96,69 +96,14 @@ write_checkpoint gpl
 source $flow_dir/scan_stitch.tcl
 check_constrained
 
-# Tie cells, one for each eight neighbouring loads. Every kit flop has a reset
-# pin, so each flop without a reset ties it high, and repair_tie_fanout gives
-# each load a tie cell of its own (about 6,000 cells) whatever its fanout limit.
-proc split_tie_net {tie} {
-  set block [ord::get_db_block]
-  set master [$tie getMaster]
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set output $iterm
-    }
-  }
-  set net [$output getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $output} continue
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    set row [expr {int($y / [ord::microns_to_dbu 20.0])}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend loads [list $row $key $x $y $iterm]
-  }
-  set loads [lsort -integer -index 1 $loads]
-  set loads [lsort -integer -index 0 $loads]
-  set count 0
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set name [$tie getName]_$count
-    set copy [odb::dbInst_create $block $master $name]
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType SIGNAL
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load row key x y iterm
-      $iterm disconnect
-      $iterm connect $copy_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    foreach iterm [$copy getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $copy_net
-      }
-    }
-    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $copy setPlacementStatus PLACED
-    incr count
-  }
-  # A tie that also drives ports (scan_out before stitching) keeps them
-  if {[llength [$net getBTerms]] == 0} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $net
-  }
-  puts [format "Tie %-24s %5d loads, %4d cells" [$master getName] [llength $loads] $count]
-}
-
+# Tie cells and the scan enable tree
+source $flow_dir/fanout.tcl
 foreach tie [[ord::get_db_block] getInsts] {
   if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
     split_tie_net $tie
   }
 }
+buffer_port_net scan_en [[ord::get_db] findMaster sg13g2_buf_4]
 
 # Slew, capacitance and fanout, then legal placement
 estimate_parasitics -placement

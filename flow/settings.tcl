@@ -69,3 +69,9 @@ set unit_guides {
   u_sf*       {{0.82 0.94 0.0 1.0}}
   u_rec*      {{0.94 1.00 0.0 1.0}}
 }
+
+# Clock tree and repair
+set hold_margin 0.05
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -205,6 +205,43 @@ module mangerite_alt_tb;
   always @(posedge clk_cfg)
     cfg_cycle <= cfg_cycle + 1;
 
+  // A code write answered SLVERR after rst_core_n fell while it was in flight may or
+  // may not have been written, so the word holds either value until it is read back
+  realtime core_reset_fell = -1.0e9;
+  bit write_met_core_reset = 1'b0;
+  bit code_unsettled[CodeWords];
+  logic [15:0] code_candidate[CodeWords];
+
+  always @(negedge rst_core_n)
+    core_reset_fell = $realtime;
+
+  initial
+    foreach (code_unsettled[word])
+      code_unsettled[word] = 1'b0;
+
+  function automatic void unsettle_code(logic [11:0] address, logic [31:0] data,
+                                        logic [3:0] strobe);
+    int unsigned word;
+    word = (address - AddrCode) >> 2;
+    code_candidate[word] = code_shadow[word];
+    if (strobe[0])
+      code_candidate[word][7:0] = data[7:0];
+    if (strobe[1])
+      code_candidate[word][15:8] = data[15:8];
+    code_unsettled[word] = code_candidate[word] != code_shadow[word];
+  endfunction
+
+  // Read-back of a code word; an unsettled word takes the value read
+  function automatic bit code_read_matches(int unsigned word, logic [31:0] data);
+    bit ok;
+    ok = data[31:16] == 0 &&
+         (data[15:0] == code_shadow[word] || (code_unsettled[word] && data[15:0] == code_candidate[word]));
+    if (code_unsettled[word])
+      code_shadow[word] = data[15:0];
+    code_unsettled[word] = 1'b0;
+    return ok;
+  endfunction
+
   function automatic void apply_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     logic [31:0] mask;
     logic [31:0] merged;
@@ -213,10 +250,15 @@ module mangerite_alt_tb;
     if (address >= AddrCode) begin
       int unsigned word;
       word = (address - AddrCode) >> 2;
-      if (strobe[0])
+      if (strobe[0]) begin
         code_shadow[word][7:0] = data[7:0];
-      if (strobe[1])
+        code_candidate[word][7:0] = data[7:0];
+      end
+      if (strobe[1]) begin
         code_shadow[word][15:8] = data[15:8];
+        code_candidate[word][15:8] = data[15:8];
+      end
+      code_unsettled[word] = code_unsettled[word] && code_candidate[word] != code_shadow[word];
       return;
     end
     case ({address[11:2], 2'b00})
@@ -306,10 +348,12 @@ module mangerite_alt_tb;
     int waited;
     logic [1:0] first_response;
     bit seen;
+    realtime accepted_edge;
 
     while (write_busy)
       @(posedge clk_cfg);
     write_busy = 1'b1;
+    write_met_core_reset = 1'b0;
     done = 1'b0;
     response = 2'bxx;
     accepted = 0;
@@ -346,6 +390,7 @@ module mangerite_alt_tb;
       end
     end
     accepted = cfg_cycle;
+    accepted_edge = $realtime - 1.0;
 
     // Response, with bready held low for a while
     seen = 1'b0;
@@ -381,8 +426,11 @@ module mangerite_alt_tb;
       b_backpressure_ok = 1'b0;
     s_axi_bready = 1'b0;
     done = 1'b1;
+    write_met_core_reset = core_reset_fell > accepted_edge && core_reset_fell <= $realtime - 1.0;
     if (response == RespOkay)
       apply_write(address, data, strobe);
+    else if (response == RespSlverr && write_met_core_reset && address >= AddrCode)
+      unsettle_code(address, data, strobe);
     write_busy = 1'b0;
   endtask
 
@@ -486,11 +534,28 @@ module mangerite_alt_tb;
   task automatic read_expect(string name, input logic [11:0] address);
     logic [31:0] data;
     longint want;
+    int unsigned word;
     reg_read(address, data);
+    word = (address - AddrCode) >> 2;
+    if (address >= AddrCode && code_unsettled[word]) begin
+      string detail;
+      detail = $sformatf("code word %0d read 0x%08h, want 0x%04h or 0x%04h", word, data,
+                         code_shadow[word], code_candidate[word]);
+      check(name, code_read_matches(word, data), detail);
+      return;
+    end
     want = expected_register(address);
     check(name, want < 0 || data == 32'(want),
           $sformatf("0x%03h read 0x%08h want 0x%08h", address, data, want));
   endtask
+
+  // Another reading of the interface for one set; -1 keeps the set's own value
+  typedef struct {
+    string name;
+    longint window;
+    longint threshold;
+    longint min_excess;
+  } reading_t;
 
   // One integration period as the bench expects the design to see it
   class Integration;
@@ -510,6 +575,8 @@ module mangerite_alt_tb;
     bit dropped = 1'b0;
     bit records_lost = 1'b0;
     int id = 0;
+    string rule = "";
+    reading_t readings[$];
   endclass
 
   // Photon words; the tag says what the bench expects of a word near a reset
@@ -565,6 +632,8 @@ module mangerite_alt_tb;
     it.period = reg_period;
     it.code_sel = reg_code_sel;
     it.int_epochs = reg_int_epochs;
+    it.threshold = reg_threshold;
+    it.min_excess = reg_min_excess;
     it.id = integration_count++;
     return it;
   endfunction
@@ -572,9 +641,19 @@ module mangerite_alt_tb;
   function automatic void do_swap();
     Integration ended;
     ended = current;
-    ended.threshold = reg_threshold;
-    ended.min_excess = reg_min_excess;
     ended.code = code_shadow;
+
+    // Sets whose record must tell the interface from another reading of it
+    if (chain_unknown && !window_written) begin
+      ended.rule = "reset_window";
+      ended.readings.push_back('{"the tracked start", chain_window, -1, -1});
+      ended.readings.push_back('{"start 0", 0, -1, -1});
+    end
+    if (ended.threshold != reg_threshold || ended.min_excess != reg_min_excess) begin
+      ended.rule = "settings_latched";
+      ended.readings.push_back('{"the settings at its swap", -1, reg_threshold, reg_min_excess});
+    end
+
     ended.window_set = window_written || chain_unknown;
     ended.window_value = reg_window;
     window_written = 1'b0;
@@ -701,17 +780,28 @@ module mangerite_alt_tb;
   histogram_t work_counts;
   code_memory_t work_code;
 
-  function automatic decision_t predict(Integration it, int unsigned subset);
+  function automatic decision_t predict(Integration it, int unsigned subset, int reading = -1);
     int unsigned window;
+    int unsigned threshold;
+    int unsigned min_excess;
     window = it.window_set ? it.window_value : chain_window;
+    threshold = it.threshold;
+    min_excess = it.min_excess;
+    if (reading >= 0) begin
+      if (it.readings[reading].window >= 0)
+        window = it.readings[reading].window;
+      if (it.readings[reading].threshold >= 0)
+        threshold = it.readings[reading].threshold;
+      if (it.readings[reading].min_excess >= 0)
+        min_excess = it.readings[reading].min_excess;
+    end
     foreach (work_counts[b])
       work_counts[b] = it.counts[b];
     foreach (it.uncertain[i])
       if (subset[i])
         work_counts[it.uncertain[i]]++;
     work_code = it.code;
-    return search(work_counts, it.period, work_code, it.code_sel, window, it.threshold,
-                  it.min_excess);
+    return search(work_counts, it.period, work_code, it.code_sel, window, threshold, min_excess);
   endfunction
 
   function automatic string record_text(logic [63:0] r);
@@ -751,6 +841,31 @@ module mangerite_alt_tb;
       if (got == want)
         matched = 1'b1;
     end
+    // The record must differ under every other reading
+    if (it.rule != "") begin
+      string followed;
+      bit apart;
+      followed = "neither";
+      if (matched)
+        followed = "the interface";
+      apart = 1'b1;
+      foreach (it.readings[i]) begin
+        logic [63:0] other;
+        other = record(predict(it, 0, i), it.overrun, photons_lost, it.records_lost);
+        if (photons_lost_unknown)
+          other[58] = got[58];
+        if (other == first_want)
+          apart = 1'b0;
+        if (!matched && other == got)
+          followed = it.readings[i].name;
+      end
+      check(it.rule, matched, $sformatf("set %0d got %s, which follows %s", it.id,
+                                        record_text(got), followed));
+      check("bench_readings_apart", apart,
+            $sformatf("set %0d gives one record under every reading that %s checks", it.id,
+                      it.rule));
+    end
+
     if (!matched)
       d = predict(it, 0);
     chain_window = d.next_window;
@@ -1171,10 +1286,11 @@ module mangerite_alt_tb;
     wait_records(3);
   endtask
 
-  // P and code select changed in mid-integration
+  // P, code select, THRESHOLD and MIN_EXCESS changed in mid-integration
   task automatic test_reconfig();
     plan("record");
     plan("status_window");
+    plan("settings_latched");
     start_up(2048, 0, 3, 1900, 16, 256);
 
     // Set 0 at P 2,048 with code 0; the registers change under it
@@ -1209,6 +1325,23 @@ module mangerite_alt_tb;
     for (int e = 0; e < 3; e++)
       epoch_step(e == 2 ? 0 : 300, 100, 40, 100);
     wait_records(3);
+
+    // Sets 3 to 6 keep the THRESHOLD and MIN_EXCESS of their start. Each write
+    // turns the detection of a strong peak on or off, so the record shows which
+    // value the search used.
+    for (int n = 0; n < 4; n++) begin
+      epoch_step(1000, 100, 80, 100);
+      settle();
+      case (n)
+        0: reg_write(AddrMinExcess, 32'h0FFF_FFFF);
+        1: reg_write(AddrMinExcess, 256);
+        2: reg_write(AddrThreshold, 65535);
+        default: reg_write(AddrThreshold, 16);
+      endcase
+      epoch_step(600, 100, 80, 100);
+      epoch_step(n == 3 ? 0 : 600, 100, 80, 100);
+    end
+    wait_records(7);
   endtask
 
   // Repeat hits on one bin, back to back and across swap markers
@@ -1828,6 +1961,7 @@ module mangerite_alt_tb;
     plan("reset_slverr");
     plan("reset_axi_quiet");
     plan("reset_code_sweep");
+    plan("reset_window");
     plan("discarded");
 
     // Random start state: no reset, random inputs, then all three together
@@ -1964,6 +2098,20 @@ module mangerite_alt_tb;
       epoch_step(e == 3 ? 0 : 250, 80, 60, 450);
     wait_records(target);
 
+    // rst_core_n between searches. WINDOW (400) was last written before several
+    // swaps that recentered on 450, and the first search after the reset must
+    // start at WINDOW again, where a strong peak at 450 sits at hypothesis 50.
+    drain_queue();
+    wait_records(records_received + pending.size());
+    while (search_running)
+      @(posedge clk_core);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_ready();
+    target = records_received + 1;
+    for (int e = 0; e < 3; e++)
+      epoch_step(600, 100, 80, 450);
+    wait_records(target);
+
     // rst_cfg_n alone in traffic while a search runs; a read offered in it waits
     for (int e = 0; e < 3; e++)
       epoch_step(250, 80, 60, 450);
@@ -2007,6 +2155,7 @@ module mangerite_alt_tb;
     for (int k = 0; k < 6; k++) begin
       longint unsigned reset_cycle;
       longint unsigned write_done_cycle;
+      bit in_flight;
       int unsigned word;
       logic [15:0] old_value;
       logic [31:0] value;
@@ -2017,6 +2166,7 @@ module mangerite_alt_tb;
         begin
           axi_write(AddrCode + 12'(4 * word), value, 4'hF, response, done, accepted, 0, 200);
           write_done_cycle = cfg_cycle;
+          in_flight = write_met_core_reset;
           check("reset_code_sweep", done && (response == RespOkay || response == RespSlverr),
                 $sformatf("code write with rst_core_n after %0d cycles: done %0d resp %0d", k,
                           done, response));
@@ -2028,11 +2178,13 @@ module mangerite_alt_tb;
           pulse_resets(1'b1, 1'b0, 1'b0);
         end
       join
+      // Either value after SLVERR with rst_core_n falling in flight, else exactly one
       cfg_cycles(8);
       reg_read(AddrCode + 12'(4 * word), data);
-      check("reset_code_sweep", data == code_shadow[word],
-            $sformatf("code write 0x%04h over 0x%04h, accepted at clk_cfg cycle %0d, rst_core_n at %0d, answered %0d at %0d, word reads 0x%04h",
-                      value[15:0], old_value, accepted, reset_cycle, response, write_done_cycle,
+      check("reset_code_sweep", code_read_matches(word, data),
+            $sformatf("code write 0x%04h over 0x%04h, accepted at clk_cfg cycle %0d, rst_core_n at %0d (%s), answered %0d at %0d, word reads 0x%04h",
+                      value[15:0], old_value, accepted, reset_cycle,
+                      in_flight ? "in flight" : "not in flight", response, write_done_cycle,
                       data[15:0]));
       code_shadow[word] = data[15:0];
       fork

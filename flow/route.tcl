@@ -1,0 +1,33 @@
+# Global route, antenna repair and detailed route
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/load.tcl
+
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_routing_layers -signal $route_layers -clock $route_layers
+
+# Lower Metal2 and Metal3 capacity keeps the detailed router out of crowded pin layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
+write_checkpoint grt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
+
+detailed_route \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer Metal5 \
+  -output_drc $build_dir/route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas
+write_checkpoint route
