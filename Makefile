@@ -20,7 +20,7 @@ B := $(BUILD_DIR)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
 
-.PHONY: all synth floorplan pdn place cts route finish gds ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish gds signoff ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -88,8 +88,8 @@ $(B)/final.odb: $(B)/finish.stamp
 $(B)/final.def: $(B)/final.odb
 $(B)/final.v: $(B)/final.odb
 
-# GDS: the DEF with the kit's cell and SRAM layouts merged in by the flow's stream utility,
-# through a copy of the platform's layer technology that names our LEF files
+# GDS: the DEF with the kit's cell and SRAM layouts merged in, read through a copy of the
+# platform's layer technology that names our LEF files
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STREAM_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -101,11 +101,11 @@ $(B)/stream.lyt: $(PLATFORM_DIR)/sg13g2.lyt | $(B)
 	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
 
-$(B)/final.gds: $(B)/final.def $(B)/stream.lyt
+$(B)/final.gds: $(B)/final.def $(B)/stream.lyt flow/stream.py
 	$(KLAYOUT) -rd design_name=$(DESIGN) -rd in_def=$(B)/final.def -rd in_files="$(STREAM_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/stream.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
-	@grep -E "ERROR|All LEF cells" $(B)/gds.log || true
+	  -rd out_file=$@ -rd tech_file=$(B)/stream.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -r flow/stream.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
+	@grep -E "^GDS" $(B)/gds.log
 
 # Synthesis through placement; the stages stop on an SDC name that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply pin
@@ -129,6 +129,19 @@ ci:
 	signoff run $(CONFIG) --early $(B)/placed.odb
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
+
+# Every level from a clean checkout to GDS, then the sign-off command and the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+OWN_CHECKS := check-floorplan check-clocks scan-shift-sim xcheck-sim \
+  check-floorplan-selftest check-clocks-selftest scan-shift-sim-selftest xcheck-sim-selftest
+
+signoff: $(B)/final.gds $(B)/final.v
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check LAYOUT=$(B)/final.odb || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(B)

@@ -24,8 +24,6 @@ repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
 
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer Metal5 \
   -output_drc $build_dir/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1

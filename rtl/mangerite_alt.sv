@@ -369,6 +369,7 @@ module mangerite_alt #(
   logic [1:0]  code_wmask;
   logic        code_ack;
   logic [15:0] code_rdata;
+  logic        code_busy;
   logic        res_valid;
   logic [7:0]  res_index;
   logic [27:0] res_value;
@@ -424,6 +425,7 @@ module mangerite_alt #(
     .corr_cleared         (corr_cleared),
     .code_req             (code_req),
     .code_ack             (code_ack),
+    .corr_code_busy       (code_busy),
     .sf_done              (sf_done),
     .sf_detection         (sf_detection),
     .sf_recentered        (sf_recentered),
@@ -471,6 +473,7 @@ module mangerite_alt #(
     .code_wmask    (code_wmask),
     .code_ack      (code_ack),
     .code_rdata    (code_rdata),
+    .code_busy     (code_busy),
     .res_valid     (res_valid),
     .res_index     (res_index),
     .res_value     (res_value),

@@ -25,6 +25,7 @@ module mng_corr #(
   input  logic [1:0]       code_wmask,
   output logic             code_ack,
   output logic [15:0]      code_rdata,
+  output logic             code_busy,
   output logic             code_men,
   output logic             code_wen,
   output logic             code_ren,
@@ -778,7 +779,7 @@ module mng_corr #(
         code_men <= 1'b1;
         code_ren <= 1'b1;
         tag_chip[0] <= 1'b1;
-      end else if (access_state == A_WAIT) begin
+      end else if (access_state == A_WAIT && code_req) begin
         code_men <= 1'b1;
         code_wen <= code_we;
         code_ren <= !code_we;
@@ -786,6 +787,8 @@ module mng_corr #(
       end
       align_valid <= tag_chip[2];
       chip_inflight <= chip_inflight + (chip_issue ? 7'(length_d) : 7'd0) - (align_valid ? 7'(align_length) : 7'd0);
+      // A request that falls before its ack was abandoned by a register reset. We
+      // drop it, so that its ack can never answer the request that follows
       case (access_state)
         A_IDLE: begin
           if (code_req && !code_ack) begin
@@ -793,14 +796,18 @@ module mng_corr #(
           end
         end
         A_WAIT: begin
-          if (!chip_issue) begin
+          if (!code_req) begin
+            access_state <= A_IDLE;
+          end else if (!chip_issue) begin
             access_state <= A_DATA;
             access_delay <= code_we ? 2'd0 : 2'd2;
           end
         end
         A_DATA: begin
           access_delay <= access_delay - 2'd1;
-          if (access_delay == 2'd0) begin
+          if (!code_req) begin
+            access_state <= A_IDLE;
+          end else if (access_delay == 2'd0) begin
             access_state <= A_ACK;
             code_ack <= 1'b1;
           end
@@ -815,11 +822,14 @@ module mng_corr #(
     end
   end
 
+  // Keeps the gated clock running until an access, abandoned or not, has drained
+  assign code_busy = (access_state != A_IDLE) || (|tag_access);
+
   always_ff @(posedge clk) begin
     code_read <= code_mem_dout;
     if (chip_issue) begin
       code_mem_addr <= {code_q, chip_next[10:4]};
-    end else if (access_state == A_WAIT) begin
+    end else if (access_state == A_WAIT && code_req) begin
       code_mem_addr <= code_addr;
       code_mem_din <= code_wdata;
       code_mem_bm <= {{8{code_wmask[1]}}, {8{code_wmask[0]}}};

@@ -54,6 +54,7 @@ module mng_seq (
   input  logic              corr_cleared,
   input  logic              code_req,
   input  logic              code_ack,
+  input  logic              corr_code_busy,
   input  logic              sf_done,
   input  logic              sf_detection,
   input  logic              sf_recentered,
@@ -442,18 +443,22 @@ module mng_seq (
   end
 
   // Gate enables, each high in the cycle before the edge that its sinks need
+  //
+  // The gates are held open in reset, so that every gated flop is also cleared at
+  // its own clock edges. A reset already low at power-up never falls, and without
+  // those edges the gated flops would keep their power-up state in simulation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fold_clock_en <= 1'b0;
-      hist_clock_en <= '0;
-      corr_clock_en <= 1'b0;
-      sf_clock_en <= 1'b0;
+      fold_clock_en <= 1'b1;
+      hist_clock_en <= '1;
+      corr_clock_en <= 1'b1;
+      sf_clock_en <= 1'b1;
     end else begin
       fold_clock_en <= pop || word_valid || fold_busy;
       for (int s = 0; s < 2; s++) begin
         hist_clock_en[s] <= (mode_next == MODE_CLEAR) || (mode == MODE_CLEAR) || (set_state[s] == SET_ACCUMULATE) || (set_state[s] == SET_SEARCH);
       end
-      corr_clock_en <= start_next || (search_phase == SEARCH_RUN) || corr_busy || code_req || code_ack;
+      corr_clock_en <= start_next || (search_phase == SEARCH_RUN) || corr_busy || code_req || code_ack || corr_code_busy;
       sf_clock_en <= start_next || ((search_phase == SEARCH_RUN) && !decided);
     end
   end
