@@ -124,7 +124,7 @@ check-floorplan-selftest: $(B)/placed.def
 	@echo "check-floorplan-selftest: the flipped bank was caught"
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early $(B)/placed.odb
 	$(MAKE) check-floorplan

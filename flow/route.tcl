@@ -15,10 +15,19 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
 write_checkpoint grt
 
+# Repair on global-route parasitics: SRAM input hold is up to 1 ns, and the tree's
+# repair ran on placement estimates only
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $route_hold_margin -verbose
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+write_checkpoint grt_repaired
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
@@ -27,5 +36,12 @@ detailed_route \
   -output_drc $build_dir/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
-check_antennas
+# Rerouted nets can break the antenna rule again, so repair and route until clean
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "Antenna round $round: $violations nets"
+  if {$violations == 0} break
+  repair_antennas -iterations 3 -ratio_margin 30
+  detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 write_checkpoint route

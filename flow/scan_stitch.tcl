@@ -139,6 +139,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set tied [$out getNet]
   $out disconnect
   $out connect $previous
+  # A net left with a port's name but without that port would alias the port in the
+  # written netlist, shorting it to the tie, so it is renamed
+  if {$tied ne "NULL" && [$tied getName] eq [$out getName]} {
+    $tied rename scan_out_tie_$chain
+  }
   if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && ![llength [$tied getBTerms]]} {
     set tie [[lindex [$tied getITerms] 0] getInst]
     odb::dbInst_destroy $tie

@@ -35,6 +35,7 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # Routing
+set route_hold_margin 0.1
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_layers Metal2-Metal5
 set supply_pin_layer TopMetal1
@@ -74,4 +75,5 @@ set unit_guides {
 set hold_margin 0.05
 
 # Routing
+set route_hold_margin 0.1
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

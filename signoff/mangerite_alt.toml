@@ -45,6 +45,11 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers sit at 4-byte offsets, so the low address bits are ignored, and no register field reaches above bit 27"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, in order. Slack is at the slow corner for
+setup and the worst corner for hold, with 5% derates and the specification's
+uncertainties. Before routing it rests on placement or global-route
+estimates, after routing on sign-off's extraction. Area is the standard-cell
+area without the SRAMs (0.753 mm2). The SRAM Liberty views are the kit's
+slow, typical and fast ones.
+
+====== ============ ===================== ========= ========= ========= ======== ======== ==========================
+Run    Commit       Stage reached         WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC      Cell area (um2)
+====== ============ ===================== ========= ========= ========= ======== ======== ==========================
+r01    f368b31      placement, 4 LANES    -4.59     -146      not run   not run  not run  631,852 at 24 lanes
+r02    b0af614      placement             +0.23     0         not run   not run  not run  746,490
+r03    0eed4fe      GDS, full sign-off    +0.189    0         -0.091    0        0        844,248
+====== ============ ===================== ========= ========= ========= ======== ======== ==========================
+
+Records: ``r01-lanes.rst`` (lane count from the placed count),
+``r02-placement.rst`` (RTL timing fixes and scan at placement),
+``r03-first-pass.rst`` (first pass to GDS and sign-off).
