@@ -101,7 +101,7 @@ $(B)/stream.lyt: $(PLATFORM_DIR)/sg13g2.lyt | $(B)
 	sed -e 's|<lef-files></lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
 	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM_DIR)/sg13g2.map</map-file>|' $< > $@
 
-$(B)/final.gds: $(B)/final.def $(B)/stream.lyt flow/stream.py
+$(B)/final.gds: $(B)/final.odb $(B)/final.def $(B)/stream.lyt flow/stream.py
 	$(KLAYOUT) -rd design_name=$(DESIGN) -rd in_def=$(B)/final.def -rd in_files="$(STREAM_GDS)" \
 	  -rd out_file=$@ -rd tech_file=$(B)/stream.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	  -r flow/stream.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }

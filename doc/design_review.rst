@@ -42,9 +42,9 @@ DR-8  medium   A swap held back by an overrun fires when the    A swap waits for
 DR-9  medium   An empty fold gives an excess of 0, whose square A detection also needs the excess above          ``background``
                passes against threshold times 0, dragging the   ``MIN_EXCESS``.
                window every update.
-DR-10 medium   Hold on every ``ph_*`` input is about 0.4 ns     One planned delay cell on each ``ph_*`` input,   Routed timing of the
-               short at the slow corner even with a 1 ns        and a short ``clk_ts`` tree.                     ``ph_*`` inputs (not yet
-               ``clk_ts`` tree.                                                                                  run)
+DR-10 medium   Hold on every ``ph_*`` input is about 0.4 ns     A short ``clk_ts`` tree and hold cells on the    Routed hold of the ``ph_*``
+               short at the slow corner even with a 1 ns        ``ph_*`` inputs. The flow's hold repair places   inputs in ``signoff run``
+               ``clk_ts`` tree.                                 them, not a planned cell per input.              (r03, r04): met
 ===== ======== ================================================ ================================================ ===========================
 
 Second review

@@ -1415,6 +1415,31 @@ module mangerite_alt_tb;
     end
     wait_records(4);
     check_update_cycles("update_cycles", periods[3], cycles);
+
+    // Odd periods, with window starts that put the wrap of P into the group where
+    // the final-pass clears begin. Each set is reused two swaps later, and dense
+    // bins around the wrap show any word cleared early or left dirty.
+    for (int p = 0; p < 2; p++) begin
+      int unsigned period;
+      int unsigned target;
+      period = (p == 0) ? 1023 : 257;
+      epoch_step(200, 100, 30, 150);
+      settle();
+      reg_write(AddrPeriod, period);
+      epoch_step(200, 100, 30, 150);
+      set_generator(period, 3);
+      target = records_received;
+      for (int step = 0; step < 14; step++) begin
+        epoch_step(200, 100, 30, 150);
+        for (int unsigned b = period - 8; b < period + 8; b++)
+          repeat (12 + b % 7)
+            push_photon(b % period);
+        settle();
+        reg_write(AddrWindow, (2 * period - 259 + step) % period);
+        epoch_step(step == 13 ? 0 : 200, 100, 30, 150);
+      end
+      wait_records(target + 15);
+    end
   endtask
 
   // Swaps held back by a search that outlasts the integration period
@@ -1508,6 +1533,29 @@ module mangerite_alt_tb;
     check("edge_surface_tuned", found, $sformatf("no surface found for hypothesis %0d", peak));
   endtask
 
+  // Least peak that passes the significance test, where one less does not
+  task automatic tune_threshold_surface(int unsigned period, int unsigned window, int unsigned peak,
+                                        int unsigned threshold, int unsigned min_excess,
+                                        output int unsigned repeats);
+    decision_t d;
+    bit found;
+    found = 1'b0;
+    repeats = 1;
+    for (int unsigned r = 16; r < 2000 && !found; r += 1) begin
+      fill_surface(period, 1, (window + peak) % period, r, 0);
+      foreach (work_counts[b])
+        work_counts[b] = (b < period) ? fill_counts[b] : 0;
+      work_code = code_shadow;
+      d = search(work_counts, period, work_code, gen_code, window, threshold, min_excess);
+      if (d.detection && d.peak == peak) begin
+        found = d.excess * d.excess < longint'(threshold) * d.background * 21 / 20;
+        repeats = r;
+      end
+    end
+    check("edge_surface_tuned", found && repeats > 16,
+          $sformatf("no surface near the threshold, %0d repeats", repeats));
+  endtask
+
   task automatic push_fill(int unsigned period);
     int unsigned shuffled[$];
     for (int unsigned b = 0; b < period; b++)
@@ -1560,10 +1608,33 @@ module mangerite_alt_tb;
     fill_surface(256, 80, (window + 255) % 256, repeats, extra);
     push_fill(256);
 
+    // THRESHOLD 65,535 with a sparse code, so that a peak of a few thousand photons
+    // brings the excess squared to THRESHOLD x background. The first set detects
+    // with the least peak that does, the second misses by one photon a chip.
+    settle();
+    for (int word = 128; word < 144; word++)
+      reg_write(AddrCode + 12'(4 * word), 32'(1) << ((word * 7) % 16));
+    reg_write(AddrCodeSel, 1);
+    reg_write(AddrThreshold, 65535);
+    set_generator(256, 1);
+    tune_threshold_surface(256, 30, 100, 65535, 50, repeats);
+    swap_when_idle();
+    settle();
+    reg_write(AddrWindow, 30);
+    fill_surface(256, 1, 130, repeats, 0);
+    push_fill(256);
+    swap_when_idle();
+    settle();
+    reg_write(AddrWindow, 30);
+    fill_surface(256, 1, 130, repeats - 1, 0);
+    push_fill(256);
+    reg_write(AddrThreshold, 16);
+    reg_write(AddrCodeSel, 0);
+
     // Empty fold again, then the last swap
     swap_when_idle();
     swap_when_idle();
-    wait_records(5);
+    wait_records(7);
   endtask
 
   // Saturation, the record queue, time wrap and photons before the first epoch
@@ -1784,6 +1855,41 @@ module mangerite_alt_tb;
     end
     check("axi_backpressure", b_backpressure_ok, "bvalid or bresp changed while bready was low");
     check("axi_backpressure", r_backpressure_ok, "rvalid or rdata changed while rready was low");
+
+    // A code write offered while a code read is still in progress, to another word
+    // and to the same word, then both words read back
+    plan("axi_code_overlap");
+    for (int trial = 0; trial < 16; trial++) begin
+      int unsigned first;
+      int unsigned second;
+      logic [15:0] old_value;
+      logic [31:0] value;
+      logic [31:0] readback;
+      first = 64 + 2 * trial;
+      second = (trial % 2 == 0) ? first + 1 : first;
+      reg_write(AddrCode + 12'(4 * first), 32'($urandom_range(0, 65535)));
+      reg_write(AddrCode + 12'(4 * second), 32'($urandom_range(0, 65535)));
+      old_value = code_shadow[first];
+      value = 32'($urandom_range(0, 65535));
+      fork
+        axi_read(AddrCode + 12'(4 * first), data, read_response, read_done, read_accepted);
+        begin
+          cfg_cycles(trial / 2);
+          axi_write(AddrCode + 12'(4 * second), value, 4'hF, response, done, write_accepted,
+                    trial % 3);
+        end
+      join
+      check("axi_code_overlap", done && read_done && response == RespOkay &&
+            read_response == RespOkay &&
+            data == {16'h0, (second == first && write_accepted < read_accepted) ? value[15:0] : old_value},
+            $sformatf("word %0d read 0x%08h, was 0x%04h, write 0x%04h to word %0d, read at %0d, write at %0d",
+                      first, data, old_value, value[15:0], second, read_accepted, write_accepted));
+      reg_read(AddrCode + 12'(4 * second), readback);
+      check("axi_code_overlap", readback == {16'h0, value[15:0]},
+            $sformatf("word %0d reads 0x%08h after the overlapped write of 0x%04h", second,
+                      readback, value[15:0]));
+      read_expect("axi_code_overlap", AddrCode + 12'(4 * first));
+    end
   endtask
 
   // Enable cleared and set again while a search runs
