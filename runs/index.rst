@@ -14,8 +14,10 @@ Run    Commit       Stage reached         WNS (ns)  TNS (ns)  Hold (ns) Overflow
 r01    f368b31      placement, 4 LANES    -4.59     -146      not run   not run  not run  631,852 at 24 lanes
 r02    b0af614      placement             +0.23     0         not run   not run  not run  746,490
 r03    0eed4fe      GDS, full sign-off    +0.189    0         -0.091    0        0        844,248
+r04    1107be3      GDS, full sign-off    +0.048    0         +0.020    0        0        846,169
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
 ``r02-placement.rst`` (RTL timing fixes and scan at placement),
-``r03-first-pass.rst`` (first pass to GDS and sign-off).
+``r03-first-pass.rst`` (first pass to GDS and sign-off), ``r04-second-pass.rst``
+(second pass, gate-level and equivalence clean).
