@@ -20,7 +20,7 @@ B := $(BUILD_DIR)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
 
-.PHONY: all synth floorplan pdn place cts route finish gds signoff ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish gds signoff supply-sources ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -67,9 +67,9 @@ $(B)/placed.odb: $(B)/place.stamp
 
 $(B)/placed.def: $(B)/placed.odb
 
-$(B)/cts.stamp: STAGE_INPUTS = $(B)/placed.odb flow/cts.tcl $(COMMON)
+$(B)/cts.stamp: STAGE_INPUTS = $(B)/placed.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
 $(B)/cts.stamp: $(B)/placed.odb
-$(B)/route.stamp: STAGE_INPUTS = $(B)/cts.odb flow/route.tcl $(COMMON)
+$(B)/route.stamp: STAGE_INPUTS = $(B)/cts.odb flow/route.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
 $(B)/route.stamp: $(B)/cts.odb
 $(B)/finish.stamp: STAGE_INPUTS = $(B)/route.odb flow/finish.tcl $(COMMON)
 $(B)/finish.stamp: $(B)/route.odb
@@ -135,7 +135,14 @@ ci:
 OWN_CHECKS := check-floorplan check-clocks scan-shift-sim xcheck-sim \
   check-floorplan-selftest check-clocks-selftest scan-shift-sim-selftest xcheck-sim-selftest
 
-signoff: $(B)/final.gds $(B)/final.v
+# Feed points of the IR drop analysis, where the chip's TopMetal2 straps cross our
+# TopMetal1 pins. The file is committed, because the sign-off configuration includes it.
+SOURCES := signoff/$(DESIGN).sources.toml
+
+supply-sources: $(B)/final.odb
+	LAYOUT=$(B)/final.odb SOURCES=$(SOURCES) $(OPENROAD) flow/supply_sources.tcl
+
+signoff: $(B)/final.gds $(B)/final.v supply-sources
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	for check in $(OWN_CHECKS); do \

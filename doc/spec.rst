@@ -298,14 +298,40 @@ pin takes ``scan_en``, which holds it open in shift. About 90% of the
 ``clk_core`` flops sit behind a gate. The FIFO read side, ``mng_seq``, the record
 queue and the core status registers stay on the ungated clock.
 
-The trunk runs from the north-centre port down the channel to the die centre
-and out to the five gates, padded so that their clock pins arrive within
-0.3 ns of each other. Local trees below the gates, and matched trees for the
-ungated ``clk_core`` sinks and for ``clk_cfg``, bring every flop and SRAM clock
-pin to 2.3 to 2.7 ns at the slow corner with under 0.6 ns of skew. The
-histogram gates clock about 1.4 ns before their leaves, because their sinks
-span the full width. ``clk_ts`` stays short (about 1 ns), because the photon
-budget is against its pin.
+The trunk runs from the north-centre port down the channel to the hub at the
+core centre and out to the five gates. It is a chain of sg13g2_buf_16 cells,
+at most 450 um apart: one at the port, one halfway down the channel and the hub
+(about 790 um). Each branch to a gate starts with a buffer beside the hub, so
+that the hub drives short wires only. Each gate is placed at the centre of its
+sinks (the fold unit's at about 330 um from the west edge, the correlator's
+beside the hub, the surface finder's at about 1,870 um, the histogram gates at
+the middle of their SRAM rows), and its enable flop stays in a 30 um box around
+it. The gate drives one buffer beside it, which is the root of its local tree.
+
+The ungated ``clk_core`` sinks are spread over the whole band, so they are
+split by thirds of the core width into three groups (FIFO read side in the
+west, AXI core side and status in the middle, ``mng_seq`` and the record queue
+in the east). Each group has a tap at its centre, fed from the hub. ``clk_cfg``
+has a buffer at its port and a tap at the centre of its sinks under the
+channel. The tree builder grows local trees below the gate buffers and the
+taps, with clusters of at most eight sinks because of the kit's fanout limit.
+The trunk cell is kept out of the tree builder's buffer list, because it skips
+any net that already holds one of its own buffers.
+
+Padding then brings the branches together at the slow corner, measured on the
+placed cells in three rounds. Delay cells (sg13g2_dlygate4sd1_1 to
+sg13g2_dlygate4sd3_1, and sg13g2_buf_1 for the last 0.14 ns) go above a gate to
+keep the five gates within 0.25 ns, below a gate to make up for a shallow local
+tree, and above each ungated tap and the ``clk_cfg`` tap, so that the flops of
+every branch centre on 2.5 ns. The correlator's tree is the deepest (about
+1.7 ns from its gate to its flops), so its gate stays at the bottom of the
+band, and the histogram gates get about 0.65 ns below them. Each SRAM clock pin
+hangs near the root of its gate's tree and is padded last, to arrive about
+0.05 ns before its flops. A round only adds cells, so the first one fills short
+of each gap.
+
+``clk_ts`` stays short (about 0.8 ns), because the photon budget is against
+its pin.
 
 Resets and test
 ---------------
@@ -340,9 +366,14 @@ macro's pin edge with no logic in between.
 Floorplan
 ---------
 
-The cell estimate is 0.64 mm2 (0.31 mm2 of it scan flops) and the SRAMs take
-0.753 mm2, so 53% utilization needs a core of about 2.65 mm2, which at 3:2 is
-about 1,990 x 1,330 um. The outline is set again from the first placed area.
+The cell estimate was 0.64 mm2 (0.31 mm2 of it scan flops) and the SRAMs take
+0.753 mm2, so 53% utilization needed a core of about 2.65 mm2, which at 3:2 is
+about 1,990 x 1,330 um. The outline is now set from the synthesized area
+(0.620 mm2 of cells, 0.090 mm2 more once the flops become scan flops) with an
+allowance of 15% for the clock tree, hold and repair cells, since the cell
+area grew by 19% from synthesis to the final layout of run r04. That gives a
+core of 2,109.12 x 1,406.16 um inside a 10 um margin, about 51% full at
+placement and near 53% at the end.
 
 The SRAMs form two rows flush with the core's long edges, pins facing the
 middle band:
@@ -394,6 +425,31 @@ leaves hold on every ``ph_*`` input about 0.4 ns short at the slow corner. Each
 ``ph_*`` input therefore gets one planned delay cell (sg13g2_dlygate4sd3_1).
 
 Insertion delay. The top matches our clocks to its neighbours at 2.3 to 2.7 ns.
-The trunk from the north port to the gates takes about 1.1 to 1.3 ns, the gates
-about 0.2 ns, and the local trees the rest. The ungated sinks get a matched
-tree of the same depth.
+The trunk brings the gates' clock pins to about 0.7 to 0.9 ns, the gate and its
+buffer take about 0.4 ns, and the local trees and pads the rest. Because every
+branch is padded to 2.5 ns, the enable of each gate has about 1.6 to 1.8 ns less
+than a cycle (the gap between its flop and the gate), and the SRAM read loses
+nothing, since each macro clock arrives just before its read register.
+
+Integration
+-----------
+
+Supply. The block's supply pins are its vertical TopMetal1 straps (4 um wide,
+VDD and VSS alternating, 75.6 um apart for each net). The chip must cross them
+with horizontal TopMetal2 straps, VDD and VSS alternating, at most 151.2 um
+apart for each net, and join them where they cross. The static IR drop
+analysis feeds the block at exactly those crossings (the points are written
+from the final layout into the sign-off configuration by ``make
+supply-sources``), so the block's own drop is what the chip adds its grid's
+drop to. The two must stay within the 2.5% per rail together.
+
+Clocks. ``clk_core`` and ``clk_cfg`` reach every flop and SRAM clock pin
+2.3 to 2.7 ns after their ports at the slow corner, and ``clk_ts`` about
+0.8 ns after its port. The port budgets count from the mean arrival, so the
+top balances its neighbours to that mean.
+
+Status
+------
+
+The RTL is frozen at commit 0eed4fe, and ``rtl/`` has not changed since. A
+later RTL change needs a reason from a report, a review row or a failing test.

@@ -44,26 +44,7 @@ proc result {passed name detail} {
   if {!$passed} { incr ::failures }
 }
 
-# Clock arrival in ns at a pin, per clock, at the slow corner
-proc slow_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-        dict lappend times $clock [expr {[$path arrival] * 1e9}]
-      }
-    }
-    $paths finish
-  }
-  set arrival {}
-  dict for {clock values} $times {
-    dict set arrival $clock [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
-  }
-  return $arrival
-}
+source $flow_dir/clock_query.tcl
 
 sta::worst_slack_cmd max
 
@@ -126,7 +107,7 @@ if {[llength $gate_arrivals] == [llength $gates]} {
     [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] $spread $band_limit]
 }
 
-# Gated share: each clk_core flop's clock net is followed up through buffers and inverters
+# Gated share: each clk_core flop's clock net is followed up through buffers, inverters and delay cells
 # to a regional gate's output or to the port
 set sources {}
 proc clock_origin {net} {
@@ -142,7 +123,7 @@ proc clock_origin {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(u_cg_\w+)\.u_cell$} $name -> gate] && $gate in $::gates} {
       set origin "gate $gate"
-    } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+    } elseif {[regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$} $master]} {
       set input [[$inst findITerm A] getNet]
       set origin [expr {$input eq "NULL" ? "none" : [clock_origin $input]}]
     } else {

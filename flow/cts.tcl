@@ -7,23 +7,32 @@ read_constraints
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $route_layers -clock $route_layers
 
-# The kit limits every net to a fanout of 8, the clock nets included
+# Planned trunks first, then local trees below each gate and tap. The kit limits every
+# net to a fanout of 8, the clock nets included.
+source $flow_dir/clock_trunk.tcl
 clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -clk_nets [join $tap_nets] \
+  -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
   -balance_levels
-repair_clock_nets
 detailed_placement
+write_checkpoint cts_tree
 
 # Port budgets follow the tree, so the SDC is read again with propagated clocks
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
-report_clock_latency -clock clk_core
+
+# Padding in rounds, each with the last one's cells placed and measured
+source $flow_dir/clock_balance.tcl
+balance_round 1 1.0
+balance_round 2 0.6
+balance_round 3 0.6
+balance_srams 0.8
+balance_srams 0.6
+measure
 report_clock_skew
 
 repair_timing -setup -verbose

@@ -7,8 +7,6 @@ link_design $design_name
 read_constraints
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-proc um {value} { ord::microns_to_dbu $value }
-proc dbu {value} { ord::dbu_to_microns $value }
 
 # ABC's buffers go, since repair_design buffers the placed nets
 remove_buffers
@@ -51,7 +49,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [dbu [$site_object getWidth]]
 set row_height [dbu [$site_object getHeight]]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set core_area [expr {(($cell_area + $scan_area) * $cell_growth + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
 lassign $core_margin margin_x margin_y

@@ -55,6 +55,9 @@ proc check_constrained {} {
   }
 }
 
+proc um {value} { ord::microns_to_dbu $value }
+proc dbu {value} { ord::dbu_to_microns $value }
+
 proc write_checkpoint {name} {
   write_db $::build_dir/$name.odb
 }

@@ -7,8 +7,6 @@ read_constraints
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $route_layers -clock $route_layers
 set block [ord::get_db_block]
-proc um {value} { ord::microns_to_dbu $value }
-proc dbu {value} { ord::dbu_to_microns $value }
 
 # Middle band between the SRAM rows
 set core [$block getCoreArea]
@@ -39,32 +37,40 @@ proc add_region {name boxes insts} {
   foreach inst $insts {
     $region addInst $inst
   }
-  puts [format "Guide %-14s %5d instances" $name [llength $insts]]
+  puts [format "Guide %-24s %5d instances" $name [llength $insts]]
 }
 
 foreach macro $macros {
-  set readers {}
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "R0"} {
+    set strip_ly [expr {[$box yMin] - $keep_out}]
+    set strip_uy [$box yMin]
+  } else {
+    set strip_ly [$box yMax]
+    set strip_uy [expr {[$box yMax] + $keep_out}]
+  }
+  set readers 0
   foreach iterm [$macro getITerms] {
-    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {![string match *DOUT* $pin] || [$iterm getNet] eq "NULL"} continue
+    set members {}
     foreach sink [[$iterm getNet] getITerms] {
       set inst [$sink getInst]
       if {[$sink isInputSignal] && [[$inst getMaster] isSequential] && [$inst getRegion] eq "NULL"} {
-        lappend readers $inst
+        lappend members $inst
       }
     }
+    if {![llength $members]} continue
+    # The SRAM's data pins spread over its whole edge, so each register gets a box at its own pin
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set reach [um $reader_reach]
+    set strip [list [expr {max([$box xMin], $pin_x - $reach)}] $strip_ly [expr {min([$box xMax], $pin_x + $reach)}] $strip_uy]
+    add_region [$macro getName]/[regsub -all {\W} $pin _] [list $strip] $members
+    incr readers [llength $members]
   }
-  set readers [lsort -unique $readers]
-  if {![llength $readers]} {
+  if {!$readers} {
     utl::error FLW 20 "no read register found on [$macro getName]"
   }
-  set box [$macro getBBox]
-  if {[$macro getOrient] eq "R0"} {
-    set strip [list [$box xMin] [expr {[$box yMin] - $keep_out}] [$box xMax] [$box yMin]]
-  } else {
-    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $keep_out}]]
-  }
-  regsub {\W.*} [$macro getName] {} unit
-  add_region ${unit}_strip [list $strip] $readers
 }
 
 # Unit guides across the middle band, west to east in data-flow order
@@ -88,6 +94,95 @@ foreach {pattern fractions} $unit_guides {
     utl::error FLW 21 "no register matches the unit pattern $pattern"
   }
   add_region [string trimright $pattern *] $boxes $members
+}
+
+# Regional gates sit at the centre of their sinks, so that their local trees stay short,
+# and each gate's enable flop stays beside it: the gate clocks before the leaves, and
+# the enable path loses that gap
+proc region_centre {region} {
+  set area 0.0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach box [$region getBoundaries] {
+    set box_area [expr {double([$box getDX]) * [$box getDY]}]
+    set area [expr {$area + $box_area}]
+    set sum_x [expr {$sum_x + $box_area * ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + $box_area * ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sum_x / $area}] [expr {$sum_y / $area}]]
+}
+
+proc sink_centre {net} {
+  set count 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set box [$sink getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    } elseif {[$inst getRegion] ne "NULL"} {
+      lassign [region_centre [$inst getRegion]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    } else {
+      continue
+    }
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 23 "no placed or guided sink on [$net getName]"
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+}
+
+proc place_on_row {inst x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site_width [[$row getSite] getWidth]
+    set origin_x [expr {[$box xMin] + int(($x - [$box xMin]) / $site_width) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setOrigin $origin_x [$box yMin]
+    $inst setPlacementStatus FIRM
+    return
+  }
+  utl::error FLW 24 "no row under [$inst getName] at [dbu [expr {int($x)}]] [dbu [expr {int($y)}]]"
+}
+
+set half_box [um [expr {$enable_box / 2}]]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  lassign [sink_centre [[$gate findITerm GCLK] getNet]] x y sinks
+  place_on_row $gate $x $y
+  # A flop that resets to one reaches the gate through an inverter, which moves with it
+  set enable_cells {}
+  set net [[$gate findITerm GATE] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [llength $enable_cells] > 1} {
+      utl::error FLW 25 "the enable of [$gate getName] does not come from a flop"
+    }
+    lappend enable_cells $driver
+    if {[[$driver getMaster] isSequential]} break
+    if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      utl::error FLW 25 "the enable of [$gate getName] passes through [[$driver getMaster] getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  foreach cell $enable_cells {
+    if {[$cell getRegion] ne "NULL"} {
+      [$cell getRegion] removeInst $cell
+    }
+  }
+  regsub {\..*} [$gate getName] {} gate_name
+  add_region ${gate_name}_enable [list [list [expr {int($x) - $half_box}] [expr {int($y) - $half_box}] [expr {int($x) + $half_box}] [expr {int($y) + $half_box}]]] $enable_cells
+  puts [format "Gate %-12s at %.1f %.1f, centre of %d sinks" $gate_name [dbu [expr {int($x)}]] [dbu [expr {int($y)}]] $sinks]
 }
 
 # Global placement. Timing-driven mode is left off, as it stalls on this kit once scan flops are in.

@@ -15,6 +15,24 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/congestion.rpt -verbose
 write_checkpoint grt
 
+# The tree was padded on placement estimates. Routed clock wires are faster, and
+# not by the same amount on every branch, so the pads are topped up from the
+# global routes, each round routed before the next one measures.
+source $flow_dir/clock_query.tcl
+source $flow_dir/clock_balance.tcl
+set clock_parasitics global_routing
+# The placer's grid must exist before a cell is inserted under incremental routing
+detailed_placement
+foreach round {4 5} {
+  global_route -start_incremental
+  balance_round $round 0.6
+  global_route -end_incremental
+}
+global_route -start_incremental
+balance_srams 0.6
+global_route -end_incremental
+measure
+
 # Repair on global-route parasitics: SRAM input hold is up to 1 ns, and the tree's
 # repair ran on placement estimates only
 estimate_parasitics -global_routing

@@ -18,6 +18,9 @@ set site CoreSite
 # Floorplan
 set utilization 0.53
 set utilization_tolerance 0.03
+# Standard cells grow by the clock tree, hold and repair buffers after synthesis
+# (19% from synthesis to the final layout in run r04), so the outline allows for 15%
+set cell_growth 1.15
 set aspect_ratio 1.5
 set core_margin {10.08 11.34}
 set channel_width 250.0
@@ -40,6 +43,8 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_layers Metal2-Metal5
 set supply_pin_layer TopMetal1
 set chip_layers {TopMetal2}
+# The chip's horizontal TopMetal2 straps that feed the block, each net at this pitch
+set chip_strap_pitch 151.2
 set track_pitch {0.48 0.42}
 
 # Power grid
@@ -59,6 +64,10 @@ set sram_strap_pitch 15.0
 # Placement
 set place_density 0.62
 set strip_depth 30.0
+# Each read register stays within this distance of its data pin along the pin edge
+set reader_reach 12.0
+# Each gate enable flop stays inside a box of this size around its gate
+set enable_box 30.0
 
 # Unit guides: instance pattern and box in the middle band (x and y as fractions, west to east, south to north)
 set unit_guides {
@@ -70,6 +79,22 @@ set unit_guides {
   u_sf*       {{0.82 0.94 0.0 1.0}}
   u_rec*      {{0.94 1.00 0.0 1.0}}
 }
+
+# Clock trunks: buffers down the north channel to the core centre and out to the gates
+set regional_gates {u_cg_fold u_cg_hist0 u_cg_hist1 u_cg_corr u_cg_sf}
+# The trunk's cell is left out of the tree builder's list, which skips any net that
+# already holds one of its own buffers
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 450.0
+# Every flop and SRAM clock pin of clk_core and clk_cfg is padded to this insertion
+# delay, the middle of the 2.3 to 2.7 ns window
+set insertion_target 2.5
+# The gates are held within 0.25 ns, inside the 0.3 ns band, for the shift that routing brings
+set gate_band_target 0.25
+# SRAM clock pins arrive this much before the flops, so not after their read registers
+set sram_lead 0.05
+# Padding cells and their delay in ns at the slow corner with a short load, from the Liberty tables
+set pad_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_1 0.14}
 
 # Clock tree and repair
 set hold_margin 0.05

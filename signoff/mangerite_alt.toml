@@ -1,5 +1,5 @@
 # Mangerite-ALT, flat block
-include = "signoff/mangerite_alt.limits.toml"
+include = ["signoff/mangerite_alt.limits.toml", "signoff/mangerite_alt.sources.toml"]
 design = "design.json"
 
 # clk_cfg comes from the same root as clk_core at half its rate, rising edges aligned at the ports
