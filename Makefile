@@ -20,7 +20,7 @@ B := $(BUILD_DIR)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
 
-.PHONY: all synth floorplan pdn place cts route finish gds signoff supply-sources ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish gds signoff supply-sources ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -31,6 +31,7 @@ pdn: $(B)/pdn.odb
 place: $(B)/placed.odb
 cts: $(B)/cts.odb
 route: $(B)/route.odb
+eco: $(B)/eco.odb
 finish: $(B)/final.odb
 gds: $(B)/final.gds
 
@@ -71,8 +72,10 @@ $(B)/cts.stamp: STAGE_INPUTS = $(B)/placed.odb flow/cts.tcl flow/clock_trunk.tcl
 $(B)/cts.stamp: $(B)/placed.odb
 $(B)/route.stamp: STAGE_INPUTS = $(B)/cts.odb flow/route.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
 $(B)/route.stamp: $(B)/cts.odb
-$(B)/finish.stamp: STAGE_INPUTS = $(B)/route.odb flow/finish.tcl $(COMMON)
-$(B)/finish.stamp: $(B)/route.odb
+$(B)/eco.stamp: STAGE_INPUTS = $(B)/route.odb flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
+$(B)/eco.stamp: $(B)/route.odb
+$(B)/finish.stamp: STAGE_INPUTS = $(B)/eco.odb flow/finish.tcl $(COMMON)
+$(B)/finish.stamp: $(B)/eco.odb
 
 $(B)/cts.odb: $(B)/cts.stamp
 	$(OPENROAD) flow/cts.tcl > $(B)/cts.log 2>&1 || { tail -30 $(B)/cts.log; exit 1; }
@@ -81,6 +84,12 @@ $(B)/cts.odb: $(B)/cts.stamp
 $(B)/route.odb: $(B)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -30 $(B)/route.log; exit 1; }
 	@grep -E "^(worst slack|tns)|violations" $(B)/route.log | tail -6
+
+# Clock ECO on the routed block, from its extracted parasitics
+$(B)/eco.odb: $(B)/eco.stamp
+	LAYOUT=$(B)/route.odb SPEF=$(B)/route_slow.spef $(OPENROAD) flow/extract.tcl > $(B)/extract.log 2>&1 || { tail -30 $(B)/extract.log; exit 1; }
+	$(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -30 $(B)/eco.log; exit 1; }
+	@grep -E "^(Branch|Round|Clock ECO|Antenna round)" $(B)/eco.log
 
 $(B)/final.odb: $(B)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(B)/finish.log 2>&1 || { tail -30 $(B)/finish.log; exit 1; }

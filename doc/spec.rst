@@ -53,9 +53,10 @@ Photon path
 The front end writes 25-bit words (time and epoch flag) into ``mng_ph_fifo`` at
 up to one per ``clk_ts`` cycle. The FIFO has Gray-coded pointers and two-stage
 synchronizers. ``clk_core`` is 15% faster than ``clk_ts`` and the fold unit
-takes a word in every cycle, so the FIFO stays nearly empty in normal use. It
-only fills while the fold unit is held in reset, and a word that finds it full
-is dropped.
+takes a word in every cycle, so the FIFO stays nearly empty. A reset of either
+side empties both sides, so the FIFO can't fill at the specified clocks at
+all. A word that found it full would be dropped, which only a ``clk_core``
+slower than ``clk_ts`` could cause, and no test reaches that path.
 
 The fold unit subtracts the epoch time modulo 2\ :sup:`24` and reduces the
 difference modulo P in eight radix-4 steps, one per pipeline stage. Each step
@@ -294,19 +295,20 @@ u_cg_sf    Surface finder and squarer             start of search to decision
 
 Each enable comes straight from a flop in ``mng_seq``, placed beside its gate,
 and rises one cycle before the first edge that its sinks need. The gate's test
-pin takes ``scan_en``, which holds it open in shift. About 90% of the
-``clk_core`` flops sit behind a gate. The FIFO read side, ``mng_seq``, the record
+pin takes ``scan_en``, which holds it open in shift. 86% of the ``clk_core``
+flops (4,762 of 5,537) sit behind a gate. The FIFO read side, ``mng_seq``, the record
 queue and the core status registers stay on the ungated clock.
 
 The trunk runs from the north-centre port down the channel to the hub at the
 core centre and out to the five gates. It is a chain of sg13g2_buf_16 cells,
 at most 450 um apart: one at the port, one halfway down the channel and the hub
 (about 790 um). Each branch to a gate starts with a buffer beside the hub, so
-that the hub drives short wires only. Each gate is placed at the centre of its
-sinks (the fold unit's at about 330 um from the west edge, the correlator's
-beside the hub, the surface finder's at about 1,870 um, the histogram gates at
-the middle of their SRAM rows), and its enable flop stays in a 30 um box around
-it. The gate drives one buffer beside it, which is the root of its local tree.
+that the hub drives short wires only. Each gate is placed after global
+placement at the centre of its placed sinks (the histogram gates come to the
+middle of their SRAM rows, the correlator's near the hub), and its enable flop
+and the inverter behind it are placed within 20 um of the gate, because the
+gate clocks about 1.7 ns before the leaves and the enable path loses that gap.
+The gate drives one buffer beside it, which is the root of its local tree.
 
 The ungated ``clk_core`` sinks are spread over the whole band, so they are
 split by thirds of the core width into three groups (FIFO read side in the
@@ -318,17 +320,23 @@ taps, with clusters of at most eight sinks because of the kit's fanout limit.
 The trunk cell is kept out of the tree builder's buffer list, because it skips
 any net that already holds one of its own buffers.
 
-Padding then brings the branches together at the slow corner, measured on the
-placed cells in three rounds. Delay cells (sg13g2_dlygate4sd1_1 to
-sg13g2_dlygate4sd3_1, and sg13g2_buf_1 for the last 0.14 ns) go above a gate to
-keep the five gates within 0.25 ns, below a gate to make up for a shallow local
-tree, and above each ungated tap and the ``clk_cfg`` tap, so that the flops of
-every branch centre on 2.5 ns. The correlator's tree is the deepest (about
-1.7 ns from its gate to its flops), so its gate stays at the bottom of the
-band, and the histogram gates get about 0.65 ns below them. Each SRAM clock pin
-hangs near the root of its gate's tree and is padded last, to arrive about
-0.05 ns before its flops. A round only adds cells, so the first one fills short
-of each gap.
+Padding then brings the branches together at the slow corner. Delay cells
+(sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1, and sg13g2_buf_1 for the last
+0.14 ns) go above a gate to keep the five gates within 0.25 ns, below a gate to
+make up for a shallow local tree, and above each ungated tap and the
+``clk_cfg`` tap, so that the flops of every branch centre on 2.5 ns. The
+correlator's tree is the deepest (about 1.7 ns from its gate to its flops), so
+its gate stays at the bottom of the band. Each SRAM clock pin hangs near the
+root of its gate's tree and is padded to arrive about 0.05 ns before its
+flops. A round only adds cells, so the first one fills short of each gap.
+
+The pads are measured three times on placement parasitics, twice on global
+routes and once more in a clock ECO on the routed block from its extracted
+parasitics, which routes only the nets that it touched. The ECO is needed
+because the routed clock wires came out 0.2 to 0.3 ns faster than their global
+routes (run r05). The tree builder's top buffer can drive more than eight
+loads on a small tree, so such a net is split into groups of eight behind one
+buffer each, which keeps all its loads at one depth.
 
 ``clk_ts`` stays short (about 0.8 ns), because the photon budget is against
 its pin.
@@ -384,12 +392,15 @@ middle band:
   ``u_hist0_b2``, ``u_hist0_b3``. If the core is narrower than 1,930 um,
   ``u_code`` moves into the middle band with its pins facing the correlator.
 
-The middle band (about 800 um high) holds the units west to east in data-flow
-order: photon FIFO at the west edge, fold unit, correlator at the centre above
-``u_code``, surface finder and record queue at the east edge. ``mng_axi`` sits
-under the channel and ``mng_seq`` beside the correlator. Each bank's read
-register and port muxes are kept in a strip along its pin edge. The channel
-mouths get soft blockages.
+The middle band (about 970 um high) holds the logic. The photon port enters
+at the west edge, the record port leaves at the east edge and the AXI port and
+clocks come down the channel, so the placer puts the photon FIFO and fold unit
+to the west, the correlator in the centre and the surface finder and record
+queue to the east without further guides. Each read register is fixed before
+global placement in one of the two rows beyond the halo at its own SRAM data
+pin, odd and even bits in different rows, because the pins spread over the
+whole 400 um edge and a register elsewhere would load the pin beyond its
+64 fF. The channel mouth gets a soft blockage.
 
 The grid has Metal1 rails, horizontal Metal5 straps (also across the SRAMs'
 Metal4 supply pins) and vertical TopMetal1 straps, which carry the block's

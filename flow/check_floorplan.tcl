@@ -212,7 +212,7 @@ if {![llength $scan_flops]} {
     set length 0
     set reached ""
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      # Repair may put buffers on a chain net, so the search follows them
+      # Repair may put buffers or hold delay cells on a chain net, so the search follows them
       set next "NULL"
       set nets [list $net]
       set seen {}
@@ -226,7 +226,7 @@ if {![llength $scan_flops]} {
             incr length
             break
           }
-          if {[string match sg13g2_buf_* [$master getName]] && [$iterm isInputSignal]} {
+          if {[regexp {^sg13g2_(buf_\d+|dlygate4sd\d_1)$} [$master getName]] && [$iterm isInputSignal]} {
             set out [[[$iterm getInst] findITerm X] getNet]
             if {$out ne "NULL" && ![dict exists $seen $out]} {
               lappend nets $out

@@ -28,7 +28,7 @@ proc pad_before {iterm cells} {
   lassign [inst_point [$iterm getInst]] x y
   foreach cell $cells {
     insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list [sta_pin $iterm]] \
-      -location [list [expr {$x - 4}] $y] -buffer_name clock_pad_$::pad_count -net_name clock_pad_$::pad_count
+      -location [list [expr {$x - 4}] $y] -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
     incr ::pad_count
   }
 }
@@ -42,7 +42,7 @@ proc pad_after {net cells} {
   lassign [inst_point $driver] x y
   foreach cell $cells {
     set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] \
-      -location [list [expr {$x + 4}] $y] -buffer_name clock_pad_$::pad_count -net_name clock_pad_$::pad_count]]
+      -location [list [expr {$x + 4}] $y] -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count]]
     set net [[$pad findITerm X] getNet]
     incr ::pad_count
   }
@@ -66,11 +66,14 @@ proc branches {} {
   return $list
 }
 
-# Parasitics come from placement in the tree stage and from global routing after it
+# Parasitics come from placement in the tree stage, from global routing after it,
+# and from extraction, read beforehand, on the routed block
 set clock_parasitics placement
 
 proc measure {} {
-  estimate_parasitics -$::clock_parasitics
+  if {$::clock_parasitics ne "extracted"} {
+    estimate_parasitics -$::clock_parasitics
+  }
   sta::worst_slack_cmd max
   set figures {}
   foreach branch [branches] {
@@ -143,12 +146,15 @@ proc balance_round {round fill} {
 
 # SRAM clock pins hang near the root of their gate's tree, ahead of the flops. Each is
 # padded to arrive just before its read registers, as the read path needs.
-proc balance_srams {fill} {
+proc balance_srams {fill {target ""}} {
+  if {$target eq ""} {
+    set target [expr {$::insertion_target - $::sram_lead}]
+  }
   set figures [measure]
   foreach gate $::regional_gates {
     foreach sram [lindex [dict get $figures $gate] 3] {
       lassign $sram iterm arrival
-      set pad [expr {$::insertion_target - $::sram_lead - $arrival}]
+      set pad [expr {$target - $arrival}]
       # The buffer that drives the pin adds about 0.2 ns with its wire
       if {$pad >= 0.1} {
         pad_before $iterm [concat [pad_chain [expr {$pad - 0.2}] $fill] sg13g2_buf_4]
@@ -157,4 +163,44 @@ proc balance_srams {fill} {
     }
   }
   detailed_placement
+}
+
+# The tree builder's top levels can drive more than the kit's fanout limit. The
+# loads of such a net are split by halves of its spread into groups of at most the
+# limit, and each group gets a buffer at its centre. All loads of the net move one
+# level down together, so the tree stays balanced.
+set split_count 0
+proc split_groups {pins} {
+  if {[llength $pins] <= $::max_fanout} {
+    return [list $pins]
+  }
+  set points {}
+  foreach pin $pins {
+    lassign [inst_point [sta::sta_to_db_inst [$pin instance]]] x y
+    lappend points [list $pin $x $y]
+  }
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] { lindex $point 0 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1]] [split_groups [lrange $sorted $half end]]]
+}
+
+proc split_fanout {net} {
+  set loads [load_pins $net]
+  if {[llength $loads] > $::max_fanout} {
+    foreach group [split_groups $loads] {
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $group \
+        -location [centre_of $group] -buffer_name clock_split_$::split_count -net_name clock_split_net_$::split_count]]
+      incr ::split_count
+    }
+    puts [format "Split %-24s %d loads into %d groups" [$net getName] [llength $loads] [llength [split_groups $loads]]]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_clock_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} {
+      split_fanout [[$inst findITerm X] getNet]
+    }
+  }
 }

@@ -62,3 +62,24 @@ proc leaf_pins {net} {
   }
   return $pins
 }
+
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta_pin $iterm]
+    }
+  }
+  return $pins
+}
+
+proc centre_of {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [inst_point [sta::sta_to_db_inst [$pin instance]]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}

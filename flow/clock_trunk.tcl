@@ -11,27 +11,6 @@ proc port_point {name} {
   return [list [dbu [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-proc load_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [sta_pin $iterm]
-    }
-  }
-  return $pins
-}
-
-proc centre_of {pins} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin $pins {
-    lassign [inst_point [sta::sta_to_db_inst [$pin instance]]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
 # Chain of buffers from one point to another, at most one trunk spacing apart. The
 # given loads move to the chain's last buffer, whose output net is returned. The chain
 # puts its buffers at the start, the end or both of them.
@@ -48,11 +27,12 @@ proc buffer_chain {net loads from to name ends} {
     set x [expr {$x0 + ($x1 - $x0) * $point / double($count)}]
     set y [expr {$y0 + ($y1 - $y0) * $point / double($count)}]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::trunk_buffer -net [$net getName] \
-      -load_pins $loads -location [list $x $y] -buffer_name ${name}_$step -net_name ${name}_$step]]
-    # The buffer keeps exactly its chain's name, so that later stages find it
+      -load_pins $loads -location [list $x $y] -buffer_name ${name}_$step -net_name ${name}_net_$step]]
+    # The buffer keeps exactly its chain's name, so that later stages find it. Its
+    # net gets another name, since a netlist can't give a cell and a wire one name.
     $buffer rename ${name}_$step
     set net [[$buffer findITerm X] getNet]
-    $net rename ${name}_$step
+    $net rename ${name}_net_$step
   }
   puts [format "Trunk %-16s %d buffers over %.0f um to %.0f %.0f, %d loads" $name $step $length $x1 $y1 [llength $loads]]
   return $net

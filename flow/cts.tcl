@@ -18,6 +18,10 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -balance_levels
+source $flow_dir/clock_balance.tcl
+foreach net $tap_nets {
+  split_fanout [[ord::get_db_block] findNet $net]
+}
 detailed_placement
 write_checkpoint cts_tree
 
@@ -26,7 +30,6 @@ set ::clock_tree_built 1
 read_constraints
 
 # Padding in rounds, each with the last one's cells placed and measured
-source $flow_dir/clock_balance.tcl
 balance_round 1 1.0
 balance_round 2 0.6
 balance_round 3 0.6

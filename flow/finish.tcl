@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # Plain fill only, because the kit's decap cells break rule M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

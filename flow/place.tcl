@@ -1,4 +1,4 @@
-# Placement: unit guides, read register strips, global and detailed placement
+# Placement: read register fences, global placement, gates, scan, repair and legal placement
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 
@@ -8,186 +8,113 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_routing_layers -signal $route_layers -clock $route_layers
 set block [ord::get_db_block]
 
-# Middle band between the SRAM rows
-set core [$block getCoreArea]
-set band_ly [$core yMin]
-set band_uy [$core yMax]
 set macros {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  lappend macros $inst
-  set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
-    set band_ly [expr {max($band_ly, [$box yMax])}]
-  } elseif {[$box yMax] == [$core yMax]} {
-    set band_uy [expr {min($band_uy, [$box yMin])}]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
 }
-set keep_out [um [expr {$macro_halo + $strip_depth}]]
-set guide_ly [expr {$band_ly + $keep_out}]
-set guide_uy [expr {$band_uy - $keep_out}]
-
-# Read register strips: the flops that a macro's data outputs drive, kept at its pin edge
-proc add_region {name boxes insts} {
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
+proc place_on_row {inst x y status} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site_width [[$row getSite] getWidth]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + int(($x - [$box xMin]) / $site_width) * $site_width}] [$box yMin]
+    $inst setPlacementStatus $status
+    return
   }
-  foreach inst $insts {
-    $region addInst $inst
-  }
-  puts [format "Guide %-24s %5d instances" $name [llength $insts]]
+  utl::error FLW 24 "no row under [$inst getName] at [dbu [expr {int($x)}]] [dbu [expr {int($y)}]]"
 }
 
+# Read registers: each flop that an SRAM data output drives is fixed at that pin, in
+# the first two rows beyond the halo, odd and even bits apart so that neighbours
+# never overlap. The placer can't hold a region of one flop, so it gets fixed cells.
+proc reader_row {macro x index} {
+  set box [$macro getBBox]
+  set halo [um $::macro_halo]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {$x < [$row_box xMin] || $x >= [$row_box xMax]} continue
+    if {[$macro getOrient] eq "R0" && [$row_box yMax] <= [$box yMin] - $halo} {
+      lappend rows [list [expr {[$box yMin] - [$row_box yMax]}] [$row_box yMin]]
+    } elseif {[$macro getOrient] ne "R0" && [$row_box yMin] >= [$box yMax] + $halo} {
+      lappend rows [list [expr {[$row_box yMin] - [$box yMax]}] [$row_box yMin]]
+    }
+  }
+  return [lindex [lsort -integer -index 0 $rows] $index 1]
+}
 foreach macro $macros {
   set box [$macro getBBox]
-  if {[$macro getOrient] eq "R0"} {
-    set strip_ly [expr {[$box yMin] - $keep_out}]
-    set strip_uy [$box yMin]
-  } else {
-    set strip_ly [$box yMax]
-    set strip_uy [expr {[$box yMax] + $keep_out}]
-  }
   set readers 0
   foreach iterm [$macro getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![string match *DOUT* $pin] || [$iterm getNet] eq "NULL"} continue
-    set members {}
+    if {![regexp {DOUT\[(\d+)\]} $pin -> bit] || [$iterm getNet] eq "NULL"} continue
+    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+    set y [reader_row $macro $pin_x [expr {$bit % 2}]]
     foreach sink [[$iterm getNet] getITerms] {
       set inst [$sink getInst]
-      if {[$sink isInputSignal] && [[$inst getMaster] isSequential] && [$inst getRegion] eq "NULL"} {
-        lappend members $inst
+      if {[$sink isInputSignal] && [[$inst getMaster] isSequential]} {
+        place_on_row $inst [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y FIRM
+        incr readers
       }
     }
-    if {![llength $members]} continue
-    # The SRAM's data pins spread over its whole edge, so each register gets a box at its own pin
-    set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-    set reach [um $reader_reach]
-    set strip [list [expr {max([$box xMin], $pin_x - $reach)}] $strip_ly [expr {min([$box xMax], $pin_x + $reach)}] $strip_uy]
-    add_region [$macro getName]/[regsub -all {\W} $pin _] [list $strip] $members
-    incr readers [llength $members]
   }
   if {!$readers} {
     utl::error FLW 20 "no read register found on [$macro getName]"
   }
+  puts [format "Read registers of %-20s %d, each at its data pin" [$macro getName] $readers]
 }
 
-# Unit guides across the middle band, west to east in data-flow order
-set band_width [expr {[$core xMax] - [$core xMin]}]
-set band_height [expr {$guide_uy - $guide_ly}]
-foreach {pattern fractions} $unit_guides {
-  set boxes {}
-  foreach fraction $fractions {
-    lassign $fraction x0 x1 y0 y1
-    lappend boxes [list \
-      [expr {[$core xMin] + round($x0 * $band_width)}] [expr {$guide_ly + round($y0 * $band_height)}] \
-      [expr {[$core xMin] + round($x1 * $band_width)}] [expr {$guide_ly + round($y1 * $band_height)}]]
-  }
-  set members {}
-  foreach inst [$block getInsts] {
-    if {[$inst getRegion] eq "NULL" && [[$inst getMaster] isSequential] && [string match $pattern [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  if {![llength $members]} {
-    utl::error FLW 21 "no register matches the unit pattern $pattern"
-  }
-  add_region [string trimright $pattern *] $boxes $members
-}
+# Global placement. Timing-driven mode is left off, as it stalls on this kit once scan flops are in.
+global_placement -density $place_density
+write_checkpoint gpl
 
-# Regional gates sit at the centre of their sinks, so that their local trees stay short,
-# and each gate's enable flop stays beside it: the gate clocks before the leaves, and
-# the enable path loses that gap
-proc region_centre {region} {
-  set area 0.0
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach box [$region getBoundaries] {
-    set box_area [expr {double([$box getDX]) * [$box getDY]}]
-    set area [expr {$area + $box_area}]
-    set sum_x [expr {$sum_x + $box_area * ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + $box_area * ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  return [list [expr {$sum_x / $area}] [expr {$sum_y / $area}]]
-}
-
+# Regional gates go to the centre of their placed sinks, so that their local trees
+# stay short, and each gate's enable flop goes beside it, because the gate clocks
+# before the leaves and the enable path loses that gap
 proc sink_centre {net} {
   set count 0
   set sum_x 0.0
   set sum_y 0.0
   foreach sink [$net getITerms] {
     if {![$sink isInputSignal]} continue
-    set inst [$sink getInst]
-    if {[[$inst getMaster] isBlock]} {
-      set box [$sink getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    } elseif {[$inst getRegion] ne "NULL"} {
-      lassign [region_centre [$inst getRegion]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    } else {
-      continue
-    }
+    set box [$sink getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     incr count
-  }
-  if {!$count} {
-    utl::error FLW 23 "no placed or guided sink on [$net getName]"
   }
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
 }
 
-proc place_on_row {inst x y} {
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
-    set site_width [[$row getSite] getWidth]
-    set origin_x [expr {[$box xMin] + int(($x - [$box xMin]) / $site_width) * $site_width}]
-    $inst setOrient [$row getOrient]
-    $inst setOrigin $origin_x [$box yMin]
-    $inst setPlacementStatus FIRM
-    return
-  }
-  utl::error FLW 24 "no row under [$inst getName] at [dbu [expr {int($x)}]] [dbu [expr {int($y)}]]"
-}
-
-set half_box [um [expr {$enable_box / 2}]]
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
   lassign [sink_centre [[$gate findITerm GCLK] getNet]] x y sinks
-  place_on_row $gate $x $y
+  place_on_row $gate $x $y FIRM
   # A flop that resets to one reaches the gate through an inverter, which moves with it
-  set enable_cells {}
   set net [[$gate findITerm GATE] getNet]
+  set offset [um 10]
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || [llength $enable_cells] > 1} {
+    if {$driver eq "" || $offset > [um 30]} {
       utl::error FLW 25 "the enable of [$gate getName] does not come from a flop"
     }
-    lappend enable_cells $driver
+    place_on_row $driver [expr {$x - $offset}] $y PLACED
     if {[[$driver getMaster] isSequential]} break
     if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
       utl::error FLW 25 "the enable of [$gate getName] passes through [[$driver getMaster] getName]"
     }
     set net [[$driver findITerm A] getNet]
-  }
-  foreach cell $enable_cells {
-    if {[$cell getRegion] ne "NULL"} {
-      [$cell getRegion] removeInst $cell
-    }
+    set offset [expr {$offset + [um 10]}]
   }
   regsub {\..*} [$gate getName] {} gate_name
-  add_region ${gate_name}_enable [list [list [expr {int($x) - $half_box}] [expr {int($y) - $half_box}] [expr {int($x) + $half_box}] [expr {int($y) + $half_box}]]] $enable_cells
-  puts [format "Gate %-12s at %.1f %.1f, centre of %d sinks" $gate_name [dbu [expr {int($x)}]] [dbu [expr {int($y)}]] $sinks]
+  puts [format "Gate %-12s at %.1f %.1f, centre of %d sinks, enable flop beside it" $gate_name [dbu [expr {int($x)}]] [dbu [expr {int($y)}]] $sinks]
 }
 
-# Global placement. Timing-driven mode is left off, as it stalls on this kit once scan flops are in.
-global_placement -density $place_density
-write_checkpoint gpl
 source $flow_dir/scan_stitch.tcl
 check_constrained
 
@@ -199,6 +126,9 @@ foreach tie [[ord::get_db_block] getInsts] {
   }
 }
 buffer_port_net scan_en [[ord::get_db] findMaster sg13g2_buf_4]
+
+# A buffer at every data port, so that the port sees one known cell
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Slew, capacitance and fanout, then legal placement
 estimate_parasitics -placement

@@ -61,26 +61,21 @@ proc serpentine {insts} {
 
 # A synchronizer's first stage is followed by its own second stage, so that it
 # feeds only that flop, and a chain never ends on it
+proc second_stage {inst} {
+  if {[regexp {^(.*)\.stage1(.*)$} [$inst getName] -> prefix suffix]} {
+    return [[ord::get_db_block] findInst $prefix.stage2$suffix]
+  }
+  return "NULL"
+}
+
 proc pair_synchronizers {chain} {
   set block [ord::get_db_block]
-  set second {}
-  foreach inst $chain {
-    if {[regexp {^(.*)\.stage1(.*)$} [$inst getName] -> prefix suffix]} {
-      set partner [$block findInst $prefix.stage2$suffix]
-      if {$partner ne "NULL"} {
-        dict set second $partner 1
-      }
-    }
-  }
   set ordered {}
   foreach inst $chain {
-    if {[dict exists $second $inst]} continue
     lappend ordered $inst
-    if {[regexp {^(.*)\.stage1(.*)$} [$inst getName] -> prefix suffix]} {
-      set partner [$block findInst $prefix.stage2$suffix]
-      if {$partner ne "NULL"} {
-        lappend ordered $partner
-      }
+    set partner [second_stage $inst]
+    if {$partner ne "NULL"} {
+      lappend ordered $partner
     }
   }
   # The last flop drives scan_out alone, so one that drives a port moves back
@@ -96,10 +91,17 @@ proc pair_synchronizers {chain} {
   return $ordered
 }
 
-# Scan flops by clock
+# Scan flops by clock. A synchronizer's second stage is left out, because it joins
+# whichever chain its first stage falls in.
+set second_stages {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [second_stage $inst] ne "NULL"} {
+    dict set second_stages [second_stage $inst] 1
+  }
+}
 set by_clock [dict create clk_core {} clk_cfg {} clk_ts {}]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $second_stages $inst]} continue
   set clock [clock_source $inst]
   if {![dict exists $by_clock $clock]} {
     utl::error FLW 43 "scan flop [$inst getName] on unknown clock $clock"

@@ -63,22 +63,9 @@ set sram_strap_pitch 15.0
 
 # Placement
 set place_density 0.62
-set strip_depth 30.0
-# Each read register stays within this distance of its data pin along the pin edge
-set reader_reach 12.0
-# Each gate enable flop stays inside a box of this size around its gate
-set enable_box 30.0
 
-# Unit guides: instance pattern and box in the middle band (x and y as fractions, west to east, south to north)
-set unit_guides {
-  u_ph_fifo*  {{0.00 0.06 0.0 1.0}}
-  u_fold*     {{0.06 0.24 0.0 1.0}}
-  u_corr*     {{0.24 0.76 0.0 0.7} {0.24 0.42 0.7 1.0} {0.58 0.76 0.7 1.0}}
-  u_axi*      {{0.42 0.58 0.7 1.0}}
-  u_seq*      {{0.76 0.82 0.0 1.0}}
-  u_sf*       {{0.82 0.94 0.0 1.0}}
-  u_rec*      {{0.94 1.00 0.0 1.0}}
-}
+# The kit's fanout limit, which binds the clock nets too
+set max_fanout 8
 
 # Clock trunks: buffers down the north channel to the core centre and out to the gates
 set regional_gates {u_cg_fold u_cg_hist0 u_cg_hist1 u_cg_corr u_cg_sf}
@@ -93,8 +80,11 @@ set insertion_target 2.5
 set gate_band_target 0.25
 # SRAM clock pins arrive this much before the flops, so not after their read registers
 set sram_lead 0.05
-# Padding cells and their delay in ns at the slow corner with a short load, from the Liberty tables
-set pad_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_1 0.14}
+# Lowest SRAM clock arrival that the clock ECO leaves alone
+set sram_eco_floor 2.35
+# Padding cells and their delay in ns at the slow corner with a short load, from the
+# Liberty tables; sg13g2_buf_1 as measured behind the trunk's fast edges (run r06)
+set pad_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_1 0.10}
 
 # Clock tree and repair
 set hold_margin 0.05

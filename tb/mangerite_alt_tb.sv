@@ -1393,6 +1393,7 @@ module mangerite_alt_tb;
   task automatic test_p2047();
     int unsigned cycles;
     int unsigned periods[4] = '{2047, 257, 1023, 2046};
+    int unsigned window_bins;
     plan("record");
     plan("update_cycles");
     start_up(2047, 3, 2, 100);
@@ -1416,9 +1417,8 @@ module mangerite_alt_tb;
     wait_records(4);
     check_update_cycles("update_cycles", periods[3], cycles);
 
-    // Odd periods, with window starts that put the wrap of P into the group where
-    // the final-pass clears begin. Each set is reused two swaps later, and dense
-    // bins around the wrap show any word cleared early or left dirty.
+    // Odd periods with dense bins around the wrap. Each set is reused two swaps
+    // later, so a word cleared early or left dirty shows in a record.
     for (int p = 0; p < 2; p++) begin
       int unsigned period;
       int unsigned target;
@@ -1440,6 +1440,37 @@ module mangerite_alt_tb;
       end
       wait_records(target + 15);
     end
+
+    // Window starts that move the wrap of P through the group where the final-pass
+    // clears begin. The bin stream of a search is PASSES x P bins plus one window
+    // of W bins, and its last P bins are cleared, so the clears begin near bin
+    // h0 + W mod P. Bins 0 to 3 are heavy, so that a stale or early-cleared word
+    // after the wrap moves the background.
+    window_bins = 4 * ((param_lanes + 6) / 4);
+    record_group = "record_clear_start";
+    plan(record_group);
+    for (int p = 0; p < 3; p++) begin
+      int unsigned period;
+      int unsigned target;
+      period = (p == 0) ? 1023 : (p == 1) ? 1021 : 257;
+      epoch_step(200, 100, 30, 150);
+      settle();
+      reg_write(AddrPeriod, period);
+      epoch_step(200, 100, 30, 150);
+      set_generator(period, 3);
+      target = records_received;
+      for (int step = 0; step < 16; step++) begin
+        epoch_step(200, 100, 30, 150);
+        for (int unsigned b = period - 8; b < period + 8; b++)
+          repeat (12 + b % 7 + (b >= period && b < period + 4 ? 30 : 0))
+            push_photon(b % period);
+        settle();
+        reg_write(AddrWindow, period - window_bins - 8 + step);
+        epoch_step(step == 15 ? 0 : 200, 100, 30, 150);
+      end
+      wait_records(target + 17);
+    end
+    record_group = "record";
   endtask
 
   // Swaps held back by a search that outlasts the integration period
@@ -1899,6 +1930,7 @@ module mangerite_alt_tb;
     bit record_first;
     plan("record");
     plan("enable_clear_waits");
+    plan("enable_wait_off");
     plan("discarded");
     start_up(2048, 0, 2, 300);
 
@@ -1957,6 +1989,44 @@ module mangerite_alt_tb;
     for (int e = 0; e < 3; e++)
       epoch_step(e == 2 ? 0 : 300, 80, 50, 100);
     wait_records(base + 4);
+
+    // Enable set again while a search runs and cleared before the search ends.
+    // The core must stay off once the search has finished: no ready, and
+    // photons discarded and counted.
+    for (int e = 0; e < 3; e++)
+      epoch_step(e == 2 ? 100 : 500, 100, 50, 150);
+    drain_queue();
+    #2000;
+    reg_write(AddrCtrl, 0);
+    reg_write(AddrCtrl, 1);
+    reg_write(AddrCtrl, 0);
+    wait_records(base + 5);
+    wait_search_done();
+    begin
+      logic [31:0] status;
+      logic [31:0] discarded_before;
+      logic [31:0] discarded_after;
+      for (int poll = 0; poll < 8; poll++) begin
+        cfg_cycles(100);
+        reg_read(AddrStatus, status);
+        check("enable_wait_off", status[0] === 1'b0 && status[3] === 1'b0,
+              $sformatf("STATUS 0x%08h with the enable cleared during its wait", status));
+      end
+      reg_read(AddrDiscarded, discarded_before);
+      push_traffic(50, 100, 50, 150);
+      drain_queue();
+      core_cycles(20);
+      reg_read(AddrDiscarded, discarded_after);
+      check("discarded", discarded_after == discarded_before + 50,
+            $sformatf("DISCARDED %0d want %0d with the enable cleared during its wait",
+                      discarded_after, discarded_before + 50));
+    end
+    reg_write(AddrCtrl, 1);
+    wait_ready();
+    reg_write(AddrWindow, 0);
+    for (int e = 0; e < 3; e++)
+      epoch_step(e == 2 ? 0 : 300, 80, 50, 100);
+    wait_records(base + 6);
   endtask
 
   // AXI outputs stay low while rst_cfg_n is asserted, after its synchronizer
