@@ -140,9 +140,7 @@ def model(name, cell, text):
         body.append("  always @(%s)" % " or ".join(events))
         for index, (test, level) in enumerate(branches):
             body.append("    %sif (%s) %s <= %s;" % ("else " if index else "", test, state, level))
-        # Q changes 0.1 ns after the edge. With no delay, a flop whose clock passes more
-        # buffers or a gate than its neighbour's samples the neighbour's new value.
-        body.append("    %s%s <= #0.1 %s;" % ("else " if branches else "", state, expression(flop["attrs"]["next_state"])))
+        body.append("    %s%s <= %s;" % ("else " if branches else "", state, expression(flop["attrs"]["next_state"])))
         if inverse:
             body.append("  wire %s = ~%s;" % (inverse, state))
     elif latches:
