@@ -101,6 +101,11 @@ DR-20 low      Scan shift writes random data into ``u_code``.   The interface sa
 DR-21 low      Byte strobes on a clamped field were ambiguous.  Strobes merge first, then the field is clamped.  ``axi``
 DR-22 low      The first window start after reset, and a        After ``rst_core_n`` the first search uses       ``enable``
                disable during the fold drain, had no outcome.   ``WINDOW``. A swap that was taken is searched.
+DR-23 high     Found by the testbench, not by the review: at    The bank queues hold seven words, the read lead  ``p2047``
+               P mod 4 = 1 and h0 = P - 26 (24 lanes) three     stays at six, so the cycle counts are unchanged.
+               groups needing one bank twice came with no
+               repeated boundary cycle between them, and bin 0
+               was taken stale in passes 5 and 9.
 ===== ======== ================================================ ================================================ ===========================
 
 One reported case did not hold. It took the port budgets to include our full

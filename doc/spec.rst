@@ -115,7 +115,13 @@ In each cycle of a search the four banks of the searched set give one word
 each. The realigner turns them into a stream of four consecutive bins that
 starts at the window's first hypothesis h0 and wraps at P. It reads one word
 ahead, because a group that straddles the wrap (bins 2,045, 2,046, 0 and 1 at
-P = 2,047) needs one bank twice.
+P = 2,047) needs one bank twice. Each bank has a queue of seven words, the
+three reads in flight included, and the first take waits for six. At P mod 4 =
+1 the bank that holds bin P - 1 is read in every cycle, and only the repeated
+boundary cycles let it get ahead. With the wrap two bins into a pass (h0 = P -
+26 at 24 lanes) three groups that need that bank twice can follow each other
+with no repeat between them, and a queue of six then lost the spare word and
+gave a stale bin 0. The seventh word covers that case.
 
 The window holds ``4 * ceil((LANES + 3) / 4)`` bins (36 at 32 lanes) and shifts
 by four bins a cycle. Lane L taps bins L to L + 3 and adds those whose chip is 1
@@ -462,5 +468,6 @@ top balances its neighbours to that mean.
 Status
 ------
 
-The RTL is frozen at commit 0eed4fe, and ``rtl/`` has not changed since. A
+The RTL is frozen at the commit that deepened the realigner's queues (see the
+README for its hash), and ``rtl/`` has not changed since. A
 later RTL change needs a reason from a report, a review row or a failing test.

@@ -44,9 +44,13 @@ module mng_corr #(
   localparam int WINDOW = 4 * ((LANES + 6) / 4);
   localparam int STEPS = WINDOW / 4;
   localparam int GROUPS = (LANES + 7) / 8;
-  localparam int DEPTH = 6;
+  // A queue holds one word more than the lead that the wait gives it. At P mod 4 = 1
+  // one bank is read in every cycle, and three groups that need it twice can follow
+  // one another with no repeated boundary cycle between them, so the word read in an
+  // earlier repeated cycle must still find room.
+  localparam int DEPTH = 7;
   localparam int CHIPS = 64;
-  localparam int FILL_DELAY = DEPTH;
+  localparam int FILL_DELAY = DEPTH - 1;
 
   // lane group that owns a window bin, and the other group that taps it
   function automatic int owner_group(input int b);
