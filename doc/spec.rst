@@ -468,6 +468,6 @@ top balances its neighbours to that mean.
 Status
 ------
 
-The RTL is frozen at the commit that deepened the realigner's queues (see the
-README for its hash), and ``rtl/`` has not changed since. A
-later RTL change needs a reason from a report, a review row or a failing test.
+The RTL is frozen at commit 0c6641b, which deepened the realigner's queues,
+and ``rtl/`` has not changed since. A later RTL change needs a reason from a
+report, a review row or a failing test.

@@ -15,9 +15,14 @@ r01    f368b31      placement, 4 LANES    -4.59     -146      not run   not run 
 r02    b0af614      placement             +0.23     0         not run   not run  not run  746,490
 r03    0eed4fe      GDS, full sign-off    +0.189    0         -0.091    0        0        844,248
 r04    1107be3      GDS, full sign-off    +0.048    0         +0.020    0        0        846,169
+r05    a1f2348      GDS, full sign-off    +0.457    0         +0.009    0        failed   799,107
+r06    712d38b      GDS, full sign-off    +0.695    0         -0.069    0        0        801,384
+r07    0c6641b      GDS, full sign-off    +0.399    0         -0.035    0        0        808,054
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
 ``r02-placement.rst`` (RTL timing fixes and scan at placement),
 ``r03-first-pass.rst`` (first pass to GDS and sign-off), ``r04-second-pass.rst``
-(second pass, gate-level and equivalence clean).
+(second pass, gate-level and equivalence clean), ``r05-trunk.rst`` (first
+pass with the planned clock trunk), ``r06-fixes.rst`` (the trunk's fixes and the
+clock ECO) and ``r07-rtl-fix.rst`` (realigner fix, every clock target met).
