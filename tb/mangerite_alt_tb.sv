@@ -1680,6 +1680,39 @@ module mangerite_alt_tb;
     idle_since = $realtime - 3000.0;
   endtask
 
+  // The photon FIFO holds 16 words. With clk_core slowed far below clk_ts, a burst
+  // of 16 words fills it before the first word is read, and every word must still
+  // arrive. The photons come before the first epoch, so DISCARDED counts each one. The
+  // single word after each burst moves the pointers on by one, so the eight bursts
+  // start at every pointer position modulo 8.
+  task automatic fifo_depth_bursts();
+    real run_period;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    plan("fifo_depth");
+    run_period = core_period;
+    drain_queue();
+    @(posedge clk_core);
+    core_period = 120.0;
+    core_cycles(4);
+    for (int round = 0; round < 8; round++) begin
+      reg_read(AddrDiscarded, count_before);
+      repeat (16)
+        push_photon($urandom_range(0, 255));
+      drain_queue();
+      core_cycles(24);
+      reg_read(AddrDiscarded, count_after);
+      check("fifo_depth", count_after == count_before + 16,
+            $sformatf("burst %0d of 16 words: DISCARDED grew by %0d", round, count_after - count_before));
+      push_photon($urandom_range(0, 255));
+      drain_queue();
+      core_cycles(8);
+    end
+    @(posedge clk_core);
+    core_period = run_period;
+    core_cycles(4);
+  endtask
+
   task automatic test_limits();
     logic [31:0] value;
     int base;
@@ -1696,6 +1729,7 @@ module mangerite_alt_tb;
     core_cycles(20);
     reg_read(AddrDiscarded, value);
     check("discarded", value == 37, $sformatf("DISCARDED %0d want 37", value));
+    fifo_depth_bursts();
     gen_epoch = 24'hFFFF00;
     push_marker();
     push_traffic(400, 100, 50, 30);
