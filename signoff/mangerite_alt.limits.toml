@@ -76,3 +76,10 @@ max = 104
 [[goal]]
 figure = "bench_lost_photons"
 max = 0
+
+# Outline at 53% utilization, 3:2 wide: the frozen design's final cells (808,054 um2)
+# and SRAMs (753,162 um2) over 0.53 give a core of about 2,102 x 1,401 um; with the
+# block's pin and supply margin the die is about 3,022,000 um2
+[[goal]]
+figure = "die_area_um2"
+max = 3025000
