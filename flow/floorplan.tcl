@@ -50,7 +50,8 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [dbu [$site_object getWidth]]
 set row_height [dbu [$site_object getHeight]]
 set core_area [expr {(($cell_area + $scan_area) * $cell_growth + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+# Whole rows that fit in the area, so the outline never grows past the utilization target
+set core_height [expr {floor(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]

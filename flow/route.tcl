@@ -37,7 +37,7 @@ measure
 # repair ran on placement estimates only
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 detailed_placement

@@ -18,9 +18,10 @@ set site CoreSite
 # Floorplan
 set utilization 0.53
 set utilization_tolerance 0.03
-# Standard cells grow by the clock tree, hold and repair buffers after synthesis
-# (19% from synthesis to the final layout in run r04), so the outline allows for 15%
-set cell_growth 1.15
+# Standard cells grow by the clock tree, hold and repair buffers after synthesis and
+# the scan swap: 808,054 um2 in the final layout of run r07 against 716,261 um2 of
+# synthesized cells and scan allowance, a factor of 1.128
+set cell_growth 1.128
 set aspect_ratio 1.5
 set core_margin {10.08 11.34}
 set channel_width 250.0
@@ -39,6 +40,10 @@ set pin_layer_vertical Metal2
 
 # Routing
 set route_hold_margin 0.1
+# Extraction read up to 6% more capacitance and slew than the global routes in run r07,
+# so repair on global routes keeps this margin in percent below the Liberty limits
+set route_repair_margin 15
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_layers Metal2-Metal5
 set supply_pin_layer TopMetal1
@@ -88,7 +93,3 @@ set pad_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygat
 
 # Clock tree and repair
 set hold_margin 0.05
-
-# Routing
-set route_hold_margin 0.1
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
