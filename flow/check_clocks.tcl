@@ -20,11 +20,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef -corner slow $::env(SPEF)
   set parasitics "extracted, read from $::env(SPEF)"
 } elseif {$wired} {
-  set spef $build_dir/check_clocks_slow.spef
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  set parasitics "extracted from the detailed routing of $wired nets"
+  source $flow_dir/extraction.tcl
+  write_corner_spefs $build_dir/check_clocks
+  read_spef -corner slow $build_dir/check_clocks_slow.spef
+  set parasitics "extracted from the detailed routing of $wired nets, slow corner at maximum RC"
 } elseif {$guided} {
   # The router takes its routes back from the guides stored in the database
   global_route -start_incremental

@@ -1,6 +1,7 @@
-# Clock ECO on the routed block. The routed clock wires are faster than their
-# global routes promised, so each branch gets one more pad, measured on the
-# extracted parasitics, and only the touched nets are routed again.
+# ECO on the routed block, on its extracted parasitics. The routed clock wires are
+# faster than their global routes promised, so each branch gets one more pad first.
+# Slew, capacitance and hold are then repaired after that last clock change, and only
+# the nets whose pins changed or moved are routed again.
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 
@@ -13,12 +14,29 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 read_spef -corner slow $build_dir/route_slow.spef
+read_spef -corner fast $build_dir/route_fast.spef
 source $flow_dir/clock_query.tcl
 source $flow_dir/clock_balance.tcl
 set clock_parasitics extracted
 set block [ord::get_db_block]
 
-# Cells that are already placed stay where they are, so that only the pads move
+# Every pin of a routed net, with its cell, place and orientation
+proc net_signatures {block} {
+  set signatures {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set signatures_before [net_signatures $block]
+
+# Cells that are already placed stay where they are, so that only new cells move
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -26,25 +44,101 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set nets_before [llength [$block getNets]]
+set cells_before [llength [$block getInsts]]
 set pads_before $pad_count
 detailed_placement
 global_route -start_incremental
+
+# Clock pads
 balance_round 6 0.8
 # A second round on the same extraction, with the first round's pads timed unloaded
 balance_round 7 0.6
 # An SRAM pin is only lifted into the window here, because a later macro clock eats
-# the hold of its address and data inputs, which repair fixed before routing
+# the hold of its address and data inputs
 balance_srams 0.8 $sram_eco_floor
+puts "Clock ECO: [expr {$pad_count - $pads_before}] pads"
 
-# The nets that now end at a pad lose their old wires, which still reach the pin
-# that the pad took over
+# Slew and capacitance on the extracted wires, then hold after the last clock change.
+# A margin of 0.03 ns is known to leave nothing at sign-off, so hold keeps 0.1 ns. A
+# hold pad must not take setup below 0.4 ns: one on rec_ready took the port path from
+# about +0.5 to -0.08 ns in a trial on run r07's layout.
+set eco_repair_margin 10
+set eco_hold_margin 0.1
+set eco_setup_floor 0.4
+repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
+
+# repair_design judges a routed net by its own wire estimate, which can stay under a
+# limit that the extracted wire is over (a 1.1 mm write data net on an and2_1 in a
+# trial on run r07's layout). The driver of each pin still over a limit takes the
+# next drive strength of its cell, or a sg13g2_buf_4 where the cell has none.
+proc over_limit_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> stem drive]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" [$candidate getName] -> strength]
+          && $strength > $drive && ($best eq "" || $strength < [lindex $best 0])} {
+        set best [list $strength $candidate]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+set strengthened 0
+set driven {}
+foreach name [over_limit_pins] {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver $pin }
+  }
+  if {$driver eq "" || [dict exists $driven [$net getName]]} continue
+  dict set driven [$net getName] 1
+  set inst [$driver getInst]
+  set master [stronger_master [$inst getMaster]]
+  # A larger cell is free to move while it is legalized; a fixed one gets a buffer
+  if {$master ne "" && [$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "FIXED"} {
+    puts "ECO strength: [$inst getName] [[$inst getMaster] getName] to [$master getName] for $name"
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+  } else {
+    lassign [inst_point $inst] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list [expr {$x + 4}] $y] \
+      -buffer_name eco_strength_$strengthened -net_name eco_strength_net_$strengthened
+    puts "ECO strength: sg13g2_buf_4 after [$inst getName] for $name"
+  }
+  incr strengthened
+}
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor -verbose
+detailed_placement
+report_worst_slack -max
+report_worst_slack -min
+puts "ECO repair: [expr {[llength [$block getInsts]] - $cells_before - ($pad_count - $pads_before)}] cells added"
+
+# A net whose pins changed or moved loses its wires; new nets have none yet
+set signatures_after [net_signatures $block]
 set touched 0
-foreach inst [$block getInsts] {
-  if {![string match clock_pad_* [$inst getName]] || [$inst getPlacementStatus] eq "LOCKED"} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
+dict for {name pins} $signatures_before {
+  if {![dict exists $signatures_after $name] || [dict get $signatures_after $name] ne $pins} {
+    set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr touched
@@ -57,7 +151,7 @@ foreach inst $locked {
 global_route -end_incremental
 global_connect
 check_supplies
-puts "Clock ECO: [expr {$pad_count - $pads_before}] pads, $touched wires removed"
+puts "ECO: $touched routed nets changed, their wires removed"
 
 detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
