@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+    dict set locked_masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 set cells_before [llength [$block getInsts]]
@@ -127,8 +128,18 @@ foreach name [over_limit_pins] {
   }
   incr strengthened
 }
+# Setup first, since a hold pad may not take a path below the floor
+repair_timing -setup -setup_margin $eco_setup_floor -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor -verbose
+
+# A resized cell may now overlap its neighbours, so it is legalized with the new ones
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [dict get $locked_masters [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
+check_placement
 report_worst_slack -max
 report_worst_slack -min
 puts "ECO repair: [expr {[llength [$block getInsts]] - $cells_before - ($pad_count - $pads_before)}] cells added"
