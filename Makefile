@@ -3,7 +3,7 @@
 DESIGN := mangerite_alt
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/$(DESIGN)
-NUM_THREADS ?= 4
+NUM_THREADS ?= 10
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 CORE_PERIOD_NS := 8.70
@@ -20,7 +20,7 @@ B := $(BUILD_DIR)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
 
-.PHONY: all synth floorplan pdn place cts route eco finish gds signoff supply-sources ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish gds signoff supply-sources layout-image ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -72,7 +72,7 @@ $(B)/cts.stamp: STAGE_INPUTS = $(B)/placed.odb flow/cts.tcl flow/clock_trunk.tcl
 $(B)/cts.stamp: $(B)/placed.odb
 $(B)/route.stamp: STAGE_INPUTS = $(B)/cts.odb flow/route.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
 $(B)/route.stamp: $(B)/cts.odb
-$(B)/eco.stamp: STAGE_INPUTS = $(B)/route.odb flow/extract.tcl flow/eco.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
+$(B)/eco.stamp: STAGE_INPUTS = $(B)/route.odb flow/extract.tcl flow/extraction.tcl flow/eco.tcl flow/eco_report.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
 $(B)/eco.stamp: $(B)/route.odb
 $(B)/finish.stamp: STAGE_INPUTS = $(B)/eco.odb flow/finish.tcl $(COMMON)
 $(B)/finish.stamp: $(B)/eco.odb
@@ -85,11 +85,15 @@ $(B)/route.odb: $(B)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(B)/route.log 2>&1 || { tail -30 $(B)/route.log; exit 1; }
 	@grep -E "^(worst slack|tns)|violations" $(B)/route.log | tail -6
 
-# Clock ECO on the routed block, from its extracted parasitics
+# Clock pads, then slew, capacitance and hold repair on the routed block's extracted
+# parasitics; a second extraction gives the figures of the result
 $(B)/eco.odb: $(B)/eco.stamp
-	LAYOUT=$(B)/route.odb SPEF=$(B)/route_slow.spef $(OPENROAD) flow/extract.tcl > $(B)/extract.log 2>&1 || { tail -30 $(B)/extract.log; exit 1; }
+	LAYOUT=$(B)/route.odb SPEF_PREFIX=$(B)/route $(OPENROAD) flow/extract.tcl > $(B)/extract.log 2>&1 || { tail -30 $(B)/extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -30 $(B)/eco.log; exit 1; }
-	@grep -E "^(Branch|Round|Clock ECO|Antenna round)" $(B)/eco.log
+	@grep -E "^(Branch|Round|Clock ECO|ECO|Antenna round)" $(B)/eco.log
+	LAYOUT=$(B)/eco.odb SPEF_PREFIX=$(B)/eco $(OPENROAD) flow/extract.tcl > $(B)/eco_extract.log 2>&1 || { tail -30 $(B)/eco_extract.log; exit 1; }
+	LAYOUT=$(B)/eco.odb SPEF_PREFIX=$(B)/eco $(OPENROAD) flow/eco_report.tcl > $(B)/eco_report.log 2>&1 || { tail -30 $(B)/eco_report.log; exit 1; }
+	@grep -E "^(worst slack|tns|max slew|max capacitance|max fanout|Worst)" $(B)/eco_report.log
 
 $(B)/final.odb: $(B)/finish.stamp
 	$(OPENROAD) flow/finish.tcl > $(B)/finish.log 2>&1 || { tail -30 $(B)/finish.log; exit 1; }
@@ -116,6 +120,12 @@ $(B)/final.gds: $(B)/final.odb $(B)/final.def $(B)/stream.lyt flow/stream.py
 	  -r flow/stream.py > $(B)/gds.log 2>&1 || { tail -20 $(B)/gds.log; exit 1; }
 	@grep -E "^GDS" $(B)/gds.log
 
+# Picture of the final layout, for the run records and the README
+layout-image: $(B)/final.png
+
+$(B)/final.png: $(B)/final.def flow/layout_image.py
+	$(KLAYOUT) -r flow/layout_image.py -rd def_file=$(B)/final.def -rd png_file=$@ -rd width=800
+
 # Synthesis through placement; the stages stop on an SDC name that matches nothing, an
 # unconstrained endpoint, an illegal macro or an unconnected supply pin
 ci-flow: place
@@ -141,8 +151,9 @@ ci:
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks scan-shift-sim xcheck-sim \
-  check-floorplan-selftest check-clocks-selftest scan-shift-sim-selftest xcheck-sim-selftest
+OWN_CHECKS := check-floorplan check-clocks scan-shift-sim xcheck-sim antenna-strict check-lef check-liberty \
+  check-floorplan-selftest check-clocks-selftest scan-shift-sim-selftest xcheck-sim-selftest antenna-strict-selftest \
+  check-lef-selftest check-liberty-selftest
 
 # Feed points of the IR drop analysis, where the chip's TopMetal2 straps cross our
 # TopMetal1 pins. The file is committed, because the sign-off configuration includes it.
@@ -151,9 +162,9 @@ SOURCES := signoff/$(DESIGN).sources.toml
 supply-sources: $(B)/final.odb
 	LAYOUT=$(B)/final.odb SOURCES=$(SOURCES) $(OPENROAD) flow/supply_sources.tcl
 
-signoff: $(B)/final.gds $(B)/final.v supply-sources
+signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) --release || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check LAYOUT=$(B)/final.odb || { echo "$$check: FAIL"; status=1; }; \
 	done; \
@@ -162,8 +173,31 @@ signoff: $(B)/final.gds $(B)/final.v supply-sources
 clean:
 	rm -rf $(B)
 
+# The kit's antenna deck counts a gate as protected by any diode on its net, even one
+# that only a higher metal joins. This run-time copy protects a gate only by a diode
+# of its own, which shows the SRAM inputs. A ratio up to 220 against the rule's 200
+# is allowed for this stricter reading.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT_LIMIT := 220
+
+$(B)/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc | $(B)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+
+antenna-strict: $(B)/final.gds $(B)/antenna_strict.drc
+	/usr/bin/time -f "Antenna deck: %e s" klayout -b -r $(B)/antenna_strict.drc -rd input=$(B)/final.gds -rd topcell=$(DESIGN) \
+	  -rd report=$(B)/antenna_strict.lyrdb > $(B)/antenna_strict.log 2>&1 || { tail -20 $(B)/antenna_strict.log; exit 1; }
+	@tail -1 $(B)/antenna_strict.log
+	python3 flow/antenna_ratios.py $(B)/antenna_strict.lyrdb $(ANTENNA_STRICT_LIMIT)
+
+# The summary must fail on a report with one gate over the limit
+antenna-strict-selftest:
+	! python3 flow/antenna_ratios.py tests/cases/antenna_over_limit.lyrdb $(ANTENNA_STRICT_LIMIT) > $(B)/antenna_over_limit.log 2>&1
+	@grep -Eq "$$(cat tests/cases/antenna_over_limit.expected)" $(B)/antenna_over_limit.log || { cat $(B)/antenna_over_limit.log; exit 1; }
+	@echo "antenna-strict-selftest: the gate over the limit was caught"
+
 # Clock tree targets that sign-off does not measure, on a database after the tree
-.PHONY: check-clocks check-clocks-selftest scan-shift-sim scan-shift-sim-selftest xcheck-sim xcheck-sim-selftest
+.PHONY: antenna-strict antenna-strict-selftest check-clocks check-clocks-selftest scan-shift-sim scan-shift-sim-selftest xcheck-sim xcheck-sim-selftest
 LAYOUT ?= $(B)/cts.odb
 
 check-clocks: $(LAYOUT)
@@ -207,3 +241,6 @@ xcheck-sim-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	  grep -Eq "$$pattern" $(B)/xcheck_no_reset.log || { echo "xcheck-sim-selftest: no line matches '$$pattern'"; cat $(B)/xcheck_no_reset.log; exit 1; }; \
 	done < tests/cases/xcheck_rec_valid_no_reset.expected
 	@echo "xcheck-sim-selftest: the missing reset was caught"
+
+# Congestion map of the global route, trunk figures, pin map and hand-off views
+include flow/congestion.mk flow/figures.mk flow/views.mk

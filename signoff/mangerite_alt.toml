@@ -87,3 +87,16 @@ reason = "in scan shift test_mode bypasses the reset synchronizers, and the test
 
 [power]
 mode = "func"
+
+# Hand-off views, committed beside their generators (make views, then make views-update)
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/mangerite_alt/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/mangerite_alt/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/mangerite_alt/views/*.sdc"

@@ -1,0 +1,141 @@
+# Hand-off views of the final layout, into $(B)/views, and their checks
+
+VIEWS := $(B)/views
+VIEWS_WORK := $(VIEWS)/work
+# Kit corner names of the cells and of the SRAMs
+CORNER_slow := slow_1p08V_125C
+CORNER_typ := typ_1p20V_25C
+CORNER_fast := fast_1p32V_m40C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+# The signal layers of the flow settings, which the abstract obstructs over the whole outline
+OBSTRUCTION_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+VIEW_COMMON := flow/settings.tcl flow/views_corner.tcl constraints/$(DESIGN).sdc
+
+VIEW_GDS := $(VIEWS)/$(DESIGN).gds
+VIEW_LEF := $(VIEWS)/$(DESIGN).lef
+VIEW_NETLIST := $(VIEWS)/$(DESIGN).v
+VIEW_NETLIST_PHYSICAL := $(VIEWS)/$(DESIGN)_physical.v
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_LIB := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(CORNER_$(corner)).lib)
+VIEW_LIB_MIN := $(VIEW_LIB:.lib=_min.lib)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+# Committed beside their generators, as the sign-off configuration's rebuilt views
+VIEWS_COMMITTED := $(VIEW_LEF) $(VIEW_LIB) $(VIEW_LIB_MIN) $(VIEW_SDC)
+
+.PHONY: views views-update check-lef check-lef-selftest check-liberty check-liberty-selftest
+
+views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_NETLIST_PHYSICAL) $(VIEW_SPEF) $(VIEW_LIB) $(VIEW_LIB_MIN) $(VIEW_SDC)
+	@ls -lL $^
+
+# The small views into views/, where the sign-off command compares them with a rebuild
+views-update: $(VIEWS_COMMITTED)
+	mkdir -p views
+	cp $^ views/
+
+$(VIEWS) $(VIEWS_WORK):
+	mkdir -p $$(readlink -m $@)
+
+# The views read the final layout as it stands and never start the flow (make gds builds it).
+# They rerun when its content changes.
+$(VIEWS_WORK)/layout.stamp: FORCE | $(VIEWS_WORK)
+	@flow/stamp.sh $@ $(B)/final.odb $(B)/final.def $(B)/final.gds $(B)/final.v
+
+# GDS and the netlist with physical-only cells are the final layout's own files, linked,
+# so that they are current whenever the layout is
+$(VIEW_GDS): | $(VIEWS_WORK)/layout.stamp
+	ln -sf ../final.gds $@
+
+$(VIEW_NETLIST_PHYSICAL): | $(VIEWS_WORK)/layout.stamp
+	ln -sf ../final.v $@
+
+$(VIEW_NETLIST): $(VIEWS_WORK)/layout.stamp flow/views_netlist.tcl flow/settings.tcl
+	LAYOUT=$(B)/final.odb NETLIST_OUT=$@ $(OPENROAD) flow/views_netlist.tcl > $(VIEWS_WORK)/netlist.log 2>&1 || { tail -20 $(VIEWS_WORK)/netlist.log; exit 1; }
+	@grep -E "^Netlist" $(VIEWS_WORK)/netlist.log
+
+$(VIEW_LEF): $(VIEWS_WORK)/layout.stamp flow/views_abstract.tcl flow/settings.tcl
+	LAYOUT=$(B)/final.odb LEF_OUT=$@ $(OPENROAD) flow/views_abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@grep -E "^Abstract" $(VIEWS_WORK)/abstract.log
+
+# One extraction, scaled to each corner
+$(VIEW_SPEF) &: $(VIEWS_WORK)/layout.stamp flow/views_extract.tcl flow/extraction.tcl flow/settings.tcl
+	LAYOUT=$(B)/final.odb SPEF_PREFIX=$(VIEWS)/$(DESIGN) $(OPENROAD) flow/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+
+# Liberty, one session a corner: the drivers' edges at the ports, then the model
+define corner_views
+$(VIEWS_WORK)/ports_$(1).tcl: $(VIEWS_WORK)/layout.stamp $(VIEWS)/$(DESIGN)_$(1).spef flow/views_ports.tcl $(VIEW_COMMON)
+	CORNER=$(1) LAYOUT=$(B)/final.odb SPEF=$(VIEWS)/$(DESIGN)_$(1).spef PORT_SLEWS=$$@ \
+	  $(OPENROAD) flow/views_ports.tcl > $(VIEWS_WORK)/ports_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/ports_$(1).log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_$(CORNER_$(1)).lib $(VIEWS)/$(DESIGN)_$(CORNER_$(1))_min.lib &: $(VIEWS_WORK)/ports_$(1).tcl flow/views_liberty.tcl flow/liberty_margins.py
+	CORNER=$(1) LAYOUT=$(B)/final.odb SPEF=$(VIEWS)/$(DESIGN)_$(1).spef PORT_SLEWS=$(VIEWS_WORK)/ports_$(1).tcl \
+	  MODEL_RAW=$(VIEWS_WORK)/model_$(1).lib MARGINS=$(VIEWS_WORK)/measured_$(1).tsv \
+	  $(OPENROAD) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$(1).log; exit 1; }
+	python3 flow/liberty_margins.py $(VIEWS_WORK)/model_$(1).lib $(VIEWS_WORK)/measured_$(1).tsv \
+	  $(VIEWS)/$(DESIGN)_$(CORNER_$(1)).lib $(VIEWS)/$(DESIGN)_$(CORNER_$(1))_min.lib $(CORNER_$(1)) $(SRAM_CORNER_$(1))
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+# SDC per mode, as OpenSTA reads the constraints on the routed block at the slow corner
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_WORK)/layout.stamp $(VIEWS)/$(DESIGN)_slow.spef flow/views_sdc.tcl $(VIEW_COMMON)
+	CORNER=slow MODE=$* LAYOUT=$(B)/final.odb SPEF=$(VIEWS)/$(DESIGN)_slow.spef SDC_OUT=$@ \
+	  $(OPENROAD) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
+
+# LEF pins against the GDS pin shapes and labels
+CHECK_LEF = $(KLAYOUT) -r flow/check_lef.py -rd gds_file=$(VIEW_GDS) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+  -rd design_name=$(DESIGN) -rd obstruction_layers="$(OBSTRUCTION_LAYERS)"
+
+check-lef: $(VIEW_LEF) $(VIEW_GDS) flow/check_lef.py
+	$(CHECK_LEF) -rd lef_file=$(VIEW_LEF)
+
+# The check must fail on an abstract with one pin moved and on one with a pin renamed
+LEF_CASES := lef_pin_moved lef_pin_renamed
+
+check-lef-selftest: $(VIEW_LEF) $(VIEW_GDS) flow/check_lef.py
+	@for case in $(LEF_CASES); do \
+	  sed -f tests/cases/$$case.sed $(VIEW_LEF) > $(VIEWS_WORK)/$$case.lef; \
+	  if cmp -s $(VIEW_LEF) $(VIEWS_WORK)/$$case.lef; then echo "check-lef-selftest: $$case changed nothing"; exit 1; fi; \
+	  ! $(CHECK_LEF) -rd lef_file=$(VIEWS_WORK)/$$case.lef > $(VIEWS_WORK)/$$case.log 2>&1 || { echo "check-lef-selftest: $$case passed"; cat $(VIEWS_WORK)/$$case.log; exit 1; }; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $(VIEWS_WORK)/$$case.log || { echo "check-lef-selftest: no line matches '$$pattern'"; cat $(VIEWS_WORK)/$$case.log; exit 1; }; \
+	  done < tests/cases/$$case.expected; \
+	  echo "check-lef-selftest: $$case was caught"; \
+	done
+
+# The Liberty model against flat timing of the routed block, at the slow and fast corners
+LIBERTY_CHECK_CORNERS := slow fast
+LIBERTY_CHECK := $(VIEWS_WORK)/liberty_check
+
+define liberty_check_flat
+$(LIBERTY_CHECK)/flat_$(1).tsv: $(VIEWS_WORK)/layout.stamp $(VIEWS)/$(DESIGN)_$(1).spef flow/check_liberty.tcl $(VIEW_COMMON)
+	mkdir -p $(LIBERTY_CHECK)
+	STAGE=flat CORNER=$(1) CHECK_DIR=$(LIBERTY_CHECK) LAYOUT=$(B)/final.odb SPEF=$(VIEWS)/$(DESIGN)_$(1).spef \
+	  $(OPENROAD) flow/check_liberty.tcl > $(LIBERTY_CHECK)/flat_$(1).log 2>&1 || { tail -20 $(LIBERTY_CHECK)/flat_$(1).log; exit 1; }
+	@grep -E "^(Reference pin|Wrapper|Flat)" $(LIBERTY_CHECK)/flat_$(1).log
+endef
+$(foreach corner,$(LIBERTY_CHECK_CORNERS),$(eval $(call liberty_check_flat,$(corner))))
+
+# Model stage: CORNER, MODEL and MODEL_MIN name the corner and the models to time
+LIBERTY_MODEL = STAGE=model CHECK_DIR=$(LIBERTY_CHECK) ABSTRACT=$(VIEW_LEF) $(OPENROAD) flow/check_liberty.tcl
+
+check-liberty: $(VIEW_LEF) $(VIEW_LIB) $(VIEW_LIB_MIN) $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(LIBERTY_CHECK)/flat_$(corner).tsv)
+	@status=0; \
+	$(foreach corner,$(LIBERTY_CHECK_CORNERS), \
+	  CORNER=$(corner) MODEL=$(VIEWS)/$(DESIGN)_$(CORNER_$(corner)).lib MODEL_MIN=$(VIEWS)/$(DESIGN)_$(CORNER_$(corner))_min.lib \
+	    $(LIBERTY_MODEL) > $(LIBERTY_CHECK)/model_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|Liberty check|Not compared)" $(LIBERTY_CHECK)/model_$(corner).log || { tail -20 $(LIBERTY_CHECK)/model_$(corner).log; status=1; };) \
+	exit $$status
+
+# The check must fail on a slow model that has lost the setup arc of rec_ready
+check-liberty-selftest: $(VIEW_LEF) $(VIEW_LIB) $(VIEW_LIB_MIN) $(LIBERTY_CHECK)/flat_slow.tsv tests/cases/liberty_dropped_arc.py
+	python3 tests/cases/liberty_dropped_arc.py $(VIEWS)/$(DESIGN)_$(CORNER_slow).lib $(LIBERTY_CHECK)/dropped_arc.lib
+	python3 tests/cases/liberty_dropped_arc.py $(VIEWS)/$(DESIGN)_$(CORNER_slow)_min.lib $(LIBERTY_CHECK)/dropped_arc_min.lib
+	! CORNER=slow MODEL=$(LIBERTY_CHECK)/dropped_arc.lib MODEL_MIN=$(LIBERTY_CHECK)/dropped_arc_min.lib $(LIBERTY_MODEL) \
+	  > $(LIBERTY_CHECK)/dropped_arc.log 2>&1
+	@while read -r pattern; do \
+	  grep -Eq "$$pattern" $(LIBERTY_CHECK)/dropped_arc.log || { echo "check-liberty-selftest: no line matches '$$pattern'"; cat $(LIBERTY_CHECK)/dropped_arc.log; exit 1; }; \
+	done < tests/cases/liberty_dropped_arc.expected
+	@echo "check-liberty-selftest: the dropped arc was caught"
