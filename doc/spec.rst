@@ -9,8 +9,10 @@ histogram against the code over a 256-hypothesis tracking window, pick the
 surface as the correlation peak, test it against the background and recenter
 the window on it. One 64-bit record per integration period goes out east.
 
-The block is flat in IHP SG13G2 at 115 MHz (8.70 ns), about 31,000 placed cells
-and 9 SRAMs. What is seen at the ports and registers, including the arithmetic
+The block is flat in IHP SG13G2 at 115 MHz (8.70 ns) with 9 SRAMs. The
+requirement estimated about 31,000 placed cells. At 24 lanes the frozen design
+places 44,768 cells (run r08), clock tree, scan, hold and repair cells
+included, in a die of 2,118.24 x 1,421.28 um. What is seen at the ports and registers, including the arithmetic
 of the record, is in the interface description. This page covers how the block
 is built: units, pipeline, memories, clocks, resets, floorplan and the main
 margins.
@@ -302,7 +304,7 @@ u_cg_sf    Surface finder and squarer             start of search to decision
 Each enable comes straight from a flop in ``mng_seq``, placed beside its gate,
 and rises one cycle before the first edge that its sinks need. The gate's test
 pin takes ``scan_en``, which holds it open in shift. 86% of the ``clk_core``
-flops (4,762 of 5,537) sit behind a gate. The FIFO read side, ``mng_seq``, the record
+flops (4,826 of 5,601 in run r08) sit behind a gate. The FIFO read side, ``mng_seq``, the record
 queue and the core status registers stay on the ungated clock.
 
 The trunk runs from the north-centre port down the channel to the hub at the
@@ -338,9 +340,12 @@ flops. A round only adds cells, so the first one fills short of each gap.
 
 The pads are measured three times on placement parasitics, twice on global
 routes and once more in a clock ECO on the routed block from its extracted
-parasitics, which routes only the nets that it touched. The ECO is needed
-because the routed clock wires came out 0.2 to 0.3 ns faster than their global
-routes (run r05). The tree builder's top buffer can drive more than eight
+parasitics at the slow corner (maximum RC, 12% more wire capacitance than
+nominal). The ECO is needed because the routed clock wires came out 0.2 to
+0.3 ns faster than their global routes (run r05). Slew, capacitance, setup and
+hold are repaired in the same ECO after the last clock pad, because a pad on
+an SRAM clock eats the hold of that SRAM's inputs (run r07), and only the nets
+whose pins changed or moved are routed again. The tree builder's top buffer can drive more than eight
 loads on a small tree, so such a net is split into groups of eight behind one
 buffer each, which keeps all its loads at one depth.
 
@@ -383,11 +388,13 @@ Floorplan
 The cell estimate was 0.64 mm2 (0.31 mm2 of it scan flops) and the SRAMs take
 0.753 mm2, so 53% utilization needed a core of about 2.65 mm2, which at 3:2 is
 about 1,990 x 1,330 um. The outline is now set from the synthesized area
-(0.620 mm2 of cells, 0.090 mm2 more once the flops become scan flops) with an
-allowance of 15% for the clock tree, hold and repair cells, since the cell
-area grew by 19% from synthesis to the final layout of run r04. That gives a
-core of 2,109.12 x 1,406.16 um inside a 10 um margin, about 51% full at
-placement and near 53% at the end.
+(0.626 mm2 of cells, 0.091 mm2 more once the flops become scan flops) times
+the growth that run r07 measured from there to its final layout (808,054 um2,
+a factor of 1.128), plus the SRAMs, over 0.53. The core takes the whole number
+of rows that fits that area, 2,098.08 x 1,398.60 um, inside a margin of 10.08
+um at the sides and 11.34 um at the top and bottom for the pins and the supply
+ring, so the die is 2,118.24 x 1,421.28 um (3.011 mm2). It is 51.9% full at
+placement and 53.3% at the end (run r08).
 
 The SRAMs form two rows flush with the core's long edges, pins facing the
 middle band:
@@ -470,4 +477,5 @@ Status
 
 The RTL is frozen at commit 0c6641b, which deepened the realigner's queues,
 and ``rtl/`` has not changed since. A later RTL change needs a reason from a
-report, a review row or a failing test.
+report, a review row or a failing test. Run r08 is the first layout at the
+outline goal, and the integration notes give what the chip needs from it.

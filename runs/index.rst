@@ -18,6 +18,7 @@ r04    1107be3      GDS, full sign-off    +0.048    0         +0.020    0       
 r05    a1f2348      GDS, full sign-off    +0.457    0         +0.009    0        failed   799,107
 r06    712d38b      GDS, full sign-off    +0.695    0         -0.069    0        0        801,384
 r07    0c6641b      GDS, full sign-off    +0.399    0         -0.035    0        0        808,054
+r08    972f648      GDS, full sign-off    +0.527    0         +0.094    0        0        811,411
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -25,4 +26,6 @@ Records: ``r01-lanes.rst`` (lane count from the placed count),
 ``r03-first-pass.rst`` (first pass to GDS and sign-off), ``r04-second-pass.rst``
 (second pass, gate-level and equivalence clean), ``r05-trunk.rst`` (first
 pass with the planned clock trunk), ``r06-fixes.rst`` (the trunk's fixes and the
-clock ECO) and ``r07-rtl-fix.rst`` (realigner fix, every clock target met).
+clock ECO), ``r07-rtl-fix.rst`` (realigner fix, every clock target met) and
+``r08-closure.rst`` (the outline at its goal, repair on extracted corners,
+first ``SIGNOFF PASS``).

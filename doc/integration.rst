@@ -1,0 +1,216 @@
+Mangerite-ALT integration notes
+===============================
+
+Mangerite-ALT is the coded photon-counting altimeter processor of one lidar
+beam, a flat IHP SG13G2 block that the chip places three times, each between
+its beam's timestamp front end (west) and the science formatter (east). These
+notes give the chip team what it needs to place, feed, clock and test the
+block. Every figure names the run whose layout it comes from. Run r08 was the
+first layout to pass sign-off, and run r09 added antenna diodes at the SRAM
+inputs to the same routed block.
+
+Pins
+----
+
+The clocks, the resets, the AXI4-Lite port and the scan ports leave the north
+edge over the block's channel, the photon port and ``clk_ts`` the west edge and
+the record port the east edge. The south edge has no pins. The table below is
+read from the layout, and the LEF view has the exact shapes.
+
+.. include:: pin_map.rst
+
+Sign-off times every port with a sg13g2_buf_4 driving each input and 20 fF on
+each output, clocks included, and every data port has a buffer of its own
+inside the block. A driver or load far from these needs the ports timed again
+with the Liberty views.
+
+Supply
+------
+
+The supply pins are the block's vertical TopMetal1 straps in the table above.
+The chip must cross them with horizontal TopMetal2 straps, VDD and VSS
+alternating, each net every 151.2 um, and join each strap to every TopMetal1
+strap of its own net where they cross. The straps must lie at these heights
+(centres, from the lower left corner of the die):
+
+====== ==================================== =====
+Net    y (um)                               Count
+====== ==================================== =====
+VDD    49.14 + n x 151.2, n = 0 to 8         9
+VSS    124.74 + n x 151.2, n = 0 to 8        9
+====== ==================================== =====
+
+The static IR drop analysis of sign-off feeds the block at exactly these
+crossings (252 points on each net), so what it measures is the
+block's own share of the drop. The drops of the block and of the chip's grid
+add, and together they must stay within the specification's 2.5% per rail.
+In run r08 the block drew 36.4 mW at the typical corner in the functional
+workload and its own drop was 0.039% per rail, which leaves 2.46% per rail for
+the chip's grid from its supply to the crossings. Other strap heights or a
+wider pitch would raise the block's share, and the analysis must then be run
+again with the new feed points.
+
+Routing over the block
+----------------------
+
+Metal1 to Metal5 are the block's signal layers and Metal5 also holds its grid.
+TopMetal1 carries the block's supply straps. The chip must not route on any of
+these layers over the block. TopMetal2 is the chip's, and besides the supply
+straps above it may carry chip signals across the block. The signal pins are
+on Metal2 (north) and Metal3 (west and east) at the die edge.
+
+Clocks
+------
+
+``clk_core`` (8.70 ns) and ``clk_cfg`` (17.40 ns) come from one root, and
+their rising edges must be aligned at the two ports, because the block times
+the paths between them with one ``clk_core`` cycle each way from aligned edges.
+The specification sets their insertion delay to every flop and SRAM clock pin
+at 2.3 to 2.7 ns at the slow corner, so that the top can match the block to
+its neighbours. ``clk_ts`` (10.00 ns) is forwarded by the front end with the
+photon data and is asynchronous to the other two. Its tree is kept short,
+because the photon budget counts from its pin. In scan shift all three clocks
+run at 20 MHz.
+
+The top balances each clock port of the block as one sink whose insertion
+delay is the mean arrival at our flops (the mean in the first table below, for
+each corner). The port budgets count from that same mean, so the block's
+latency cancels, and the neighbours' registers must be clocked at that mean.
+``clk_ts`` is not balanced into the chip's tree. The top must instead keep
+``clk_ts`` and ``ph_*`` together from the front end to our pins, within the
+photon port's budget.
+
+.. include:: trunk_figures.rst
+
+Note that the slow column uses the slow corner's parasitics, whose wire
+capacitance is 12% above nominal, as the clock ECO and the project's clock
+check do. The Liberty views state each clock port's insertion delay as its
+minimum and maximum clock tree path, which the top reads when it balances the
+block (2.350 to 2.643 ns for ``clk_core`` at the slow corner of run r08).
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, as the SDC gives it. Setup
+uncertainty is 3% of the clock's period and hold uncertainty 0.05 ns.
+
+================================ ========= ============== ============== ======================================
+Ports                            Clock     Input (ns)     Output (ns)    Counted from
+================================ ========= ============== ============== ======================================
+``ph_*``                         clk_ts    0.4 to 4.5                    the ``clk_ts`` edge at our pin
+``rec_ready``                    clk_core  0 to 4.3                      the mean ``clk_core`` arrival at our
+                                                                         flops
+``rec_valid``, ``rec_data``      clk_core                 0 to 3.9       the mean ``clk_core`` arrival
+``s_axi_*``                      clk_cfg   0 to 9.5       0 to 9.5       the mean ``clk_cfg`` arrival
+``scan_in``, ``scan_out`` 0 to 7 clk_core  0 to 4.35      0 to 4.35      the mean ``clk_core`` arrival
+``scan_in``, ``scan_out`` 8      clk_cfg   0 to 8.70      0 to 8.70      the mean ``clk_cfg`` arrival
+``scan_in``, ``scan_out`` 9      clk_ts    0 to 5.00      0 to 5.00      the mean ``clk_ts`` arrival
+================================ ========= ============== ============== ======================================
+
+For example, at the slow corner of run r08 a ``clk_core`` edge reaches our
+flops at 2.561 ns on average, and the formatter's registers must be clocked at
+that time too. ``rec_data`` must then reach our pin within 8.70 - 3.9 - 0.261
+= 4.54 ns of that edge, and the path on to the formatter's register has the
+remaining 3.9 ns. The scan ports carry no data in functional use, so they get
+half their chain's clock period. In scan shift every port, ``ph_*`` included,
+has 10 ns against the mean arrival of its clock at the tester's 50 ns period.
+
+The resets are asynchronous and have no budget at the top. Inside the block
+the wire from each reset port to the first stage of its synchronizers is held
+to 8.70 ns.
+
+Resets
+------
+
+``rst_core_n``, ``rst_cfg_n`` and ``rst_ts_n`` are active low and asserted
+asynchronously. Each reaches its own logic through a synchronizer, so all
+three clocks must run while a reset is asserted. Each reset must stay asserted
+for at least 140 ns (16 ``clk_core``, 8 ``clk_cfg`` or 14 ``clk_ts`` cycles).
+The resets can be asserted and released in any order, alone or together,
+because each has a defined effect alone, which Mangerite-ALT interface,
+section Resets, gives.
+
+After power-up the chip asserts all three for the minimum length with the
+clocks running. Once they are released:
+
+- The AXI outputs are released by the third rising ``clk_cfg`` edge after
+  ``rst_cfg_n`` ends. An access to a core resource within four ``clk_cfg``
+  cycles after ``rst_core_n`` ends may still answer SLVERR.
+- Photon words are taken from the third rising ``clk_ts`` edge after the
+  later of ``rst_ts_n`` and ``rst_core_n`` ends.
+- Software loads the code memory, writes the settings and sets
+  ``CTRL.enable``. The block then clears its histograms (512 ``clk_core``
+  cycles) and sets ``STATUS.ready``.
+
+Scan
+----
+
+The block has ten scan chains of the kit's scan flops, stitched by placement.
+Each chain runs on one clock:
+
+===== ========= ============================
+Chain Clock     Flops (run r08)
+===== ========= ============================
+0     clk_core  706
+1     clk_core  701
+2     clk_core  700
+3     clk_core  700
+4     clk_core  700
+5     clk_core  700
+6     clk_core  700
+7     clk_core  694
+8     clk_cfg   197
+9     clk_ts    447
+===== ========= ============================
+
+All chain ports are on the north edge, chain 9 included, although its clock
+enters from the west. In shift ``scan_en`` is 1, which makes the flops take
+scan data and holds the five regional clock gates open, and ``test_mode`` is
+1, which bypasses every reset synchronizer so that the tester controls the
+resets directly. The tester holds the resets inactive during shift. The longest
+chain needs 706 shift cycles, 35.3 us at 20 MHz. In functional use both
+``scan_en`` and ``test_mode`` must be held at 0.
+
+Shift writes random data into every SRAM, because the gates are open and the
+memory controls come from shifting flops. After scan test the code memory
+(``u_code``) must be loaded again and a reset applied.
+
+SRAM test pins
+--------------
+
+The nine SRAMs have no test port at the block's pins. Their BIST inputs are
+tied inactive inside the block and their A_DLY and B_DLY pins are tied high,
+so the chip can't run the SRAMs' BIST. The code memory can be written and
+read back over AXI.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final layout into
+``build/mangerite_alt/views/``. It reads the layout as it stands, so ``make
+gds`` must have built it first:
+
+======================= ==================================================
+View                    Variants
+======================= ==================================================
+GDS                     one
+LEF                     one
+Liberty                 slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
+                        each as a late and an early (``_min``) model
+Verilog netlist         with and without physical cells
+SPEF                    the same three corners
+SDC                     func and shift modes
+======================= ==================================================
+
+The LEF, the Liberty views and the SDC are also committed under ``views/``.
+Liberty holds one delay an arc, so the clock-to-output arcs of the main model
+are the late ones and those of the ``_min`` model the early ones. A top must
+read the ``_min`` model with ``read_liberty -min``, or hold on our outputs is
+up to 0.09 ns optimistic. The models are for the functional mode, measured
+with the ``sg13g2_buf_4`` edge at each input. ``make check-liberty`` times the
+block through its model at the slow and fast corners and compares the worst
+slack of each port group with flat timing of the routed block (20 ps
+tolerance).
+``make trunk-figures RUN_NAME=rNN`` measures the trunk figures of the final
+layout again at the three corners and rewrites the table above, and ``make
+pin-map RUN_NAME=rNN`` rewrites the pin table.
