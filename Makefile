@@ -185,8 +185,10 @@ $(B)/antenna_strict.drc: $(ANTENNA_DECKS)/antenna.drc | $(B)
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 
 antenna-strict: $(B)/final.gds $(B)/antenna_strict.drc
-	/usr/bin/time -f "Antenna deck: %e s" klayout -b -r $(B)/antenna_strict.drc -rd input=$(B)/final.gds -rd topcell=$(DESIGN) \
-	  -rd report=$(B)/antenna_strict.lyrdb > $(B)/antenna_strict.log 2>&1 || { tail -20 $(B)/antenna_strict.log; exit 1; }
+	rm -f $(B)/antenna_strict.lyrdb
+	@# The deck takes a relative report path from the GDS's folder
+	/usr/bin/time -f "Antenna deck: %e s" klayout -b -r $(B)/antenna_strict.drc -rd input=$(abspath $(B))/final.gds -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(B))/antenna_strict.lyrdb > $(B)/antenna_strict.log 2>&1 || { tail -20 $(B)/antenna_strict.log; exit 1; }
 	@tail -1 $(B)/antenna_strict.log
 	python3 flow/antenna_ratios.py $(B)/antenna_strict.lyrdb $(ANTENNA_STRICT_LIMIT)
 

@@ -132,6 +132,37 @@ foreach name [over_limit_pins] {
 repair_timing -setup -setup_margin $eco_setup_floor -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor -verbose
 
+# The kit's stricter antenna reading protects a gate only by a diode on its own
+# net, and two SRAM inputs of run r08 reached ratios of 223 and 234 without one.
+# Every SRAM input that logic drives gets a diode just outside the macro's halo.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [[$pin getInst] getMaster] }
+    }
+    if {$driver eq "" || [string match *tie* [$driver getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[$macro getOrient] eq "MX"} {
+      set y [expr {[$box yMax] + [um $macro_halo]}]
+    } else {
+      set y [expr {[$box yMin] - [um $macro_halo] - [$diode_master getHeight]}]
+    }
+    set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "ECO antenna: $diodes diodes at SRAM inputs"
+
 # A resized cell may now overlap its neighbours, so it is legalized with the new ones
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [dict get $locked_masters [$inst getName]]} {
