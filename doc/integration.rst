@@ -44,7 +44,7 @@ The static IR drop analysis of sign-off feeds the block at exactly these
 crossings (252 points on each net), so what it measures is the
 block's own share of the drop. The drops of the block and of the chip's grid
 add, and together they must stay within the specification's 2.5% per rail.
-In run r08 the block drew 36.4 mW at the typical corner in the functional
+In run r09 the block drew 36.4 mW at the typical corner in the functional
 workload and its own drop was 0.039% per rail, which leaves 2.46% per rail for
 the chip's grid from its supply to the crossings. Other strap heights or a
 wider pitch would raise the block's share, and the analysis must then be run
@@ -86,7 +86,12 @@ Note that the slow column uses the slow corner's parasitics, whose wire
 capacitance is 12% above nominal, as the clock ECO and the project's clock
 check do. The Liberty views state each clock port's insertion delay as its
 minimum and maximum clock tree path, which the top reads when it balances the
-block (2.350 to 2.643 ns for ``clk_core`` at the slow corner of run r08).
+block. Note that these come from OpenSTA's minimum and maximum analyses
+without derates, which differ from the figures above: at the slow corner of
+run r09 the ``clk_core`` view gives 2.278 to 2.645 ns, where the table gives
+2.352 to 2.644 ns midway between the derated early and late arrivals. The
+minimum analysis takes the faster edge at every stage of the tree, and the
+0.07 ns between the two at the early end was not traced further.
 
 Port budgets
 ------------
@@ -107,7 +112,7 @@ Ports                            Clock     Input (ns)     Output (ns)    Counted
 ``scan_in``, ``scan_out`` 9      clk_ts    0 to 5.00      0 to 5.00      the mean ``clk_ts`` arrival
 ================================ ========= ============== ============== ======================================
 
-For example, at the slow corner of run r08 a ``clk_core`` edge reaches our
+For example, at the slow corner of run r09 a ``clk_core`` edge reaches our
 flops at 2.561 ns on average, and the formatter's registers must be clocked at
 that time too. ``rec_data`` must then reach our pin within 8.70 - 3.9 - 0.261
 = 4.54 ns of that edge, and the path on to the formatter's register has the
@@ -149,7 +154,7 @@ The block has ten scan chains of the kit's scan flops, stitched by placement.
 Each chain runs on one clock:
 
 ===== ========= ============================
-Chain Clock     Flops (run r08)
+Chain Clock     Flops (run r09)
 ===== ========= ============================
 0     clk_core  706
 1     clk_core  701
@@ -210,7 +215,11 @@ up to 0.09 ns optimistic. The models are for the functional mode, measured
 with the ``sg13g2_buf_4`` edge at each input. ``make check-liberty`` times the
 block through its model at the slow and fast corners and compares the worst
 slack of each port group with flat timing of the routed block (20 ps
-tolerance).
+tolerance). The SDC views are written on the routed block at the slow
+corner, so each budget that counts from the mean clock arrival names the
+register that the slow corner finds nearest that mean. At the fast corner the
+nearest register can be another one, and the shift that this gives was not
+measured.
 ``make trunk-figures RUN_NAME=rNN`` measures the trunk figures of the final
 layout again at the three corners and rewrites the table above, and ``make
 pin-map RUN_NAME=rNN`` rewrites the pin table.
