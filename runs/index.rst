@@ -20,6 +20,7 @@ r06    712d38b      GDS, full sign-off    +0.695    0         -0.069    0       
 r07    0c6641b      GDS, full sign-off    +0.399    0         -0.035    0        0        808,054
 r08    972f648      GDS, full sign-off    +0.527    0         +0.094    0        0        811,411
 r09    dba0fe8      GDS, full sign-off    +0.526    0         +0.086    0        0        813,299
+r10    dba0fe8      release, clean clone  +0.526    0         +0.086    0        0        813,299
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -30,4 +31,4 @@ pass with the planned clock trunk), ``r06-fixes.rst`` (the trunk's fixes and the
 clock ECO), ``r07-rtl-fix.rst`` (realigner fix, every clock target met) and
 ``r08-closure.rst`` (the outline at its goal, repair on extracted corners,
 first ``SIGNOFF PASS``) and ``r09-antenna.rst`` (antenna diodes at the SRAM
-inputs).
+inputs) and ``r10-release.rst`` (release 1.0 from a clean checkout).
