@@ -16,8 +16,10 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 KLAYOUT := klayout -zz
 B := $(BUILD_DIR)
+# Release 1.2: the PHOTONS register as an ECO on release 1.1's routed database
+ECO_B := build/$(DESIGN)_photon_count
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
 
 .PHONY: all synth floorplan pdn place cts route eco finish gds signoff supply-sources layout-image ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
@@ -43,16 +45,20 @@ $(B)/%.stamp: FORCE | $(B)
 	@flow/stamp.sh $@ $(STAGE_INPUTS)
 
 $(B)/synth.stamp: STAGE_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+
+$(B)/synth.v: $(B)/synth.stamp
+	$(YOSYS) -c flow/synth.tcl > $(B)/synth.log 2>&1 || { tail -30 $(B)/synth.log; exit 1; }
+	@cat $(B)/synth_cells.txt
+
+# Release 1.1's stages, from the floorplan to the final database. The ECO's build folder
+# has its own stages instead (flow/photon_count_stages.mk), from release 1.1's database.
+ifneq ($(B),$(ECO_B))
 $(B)/floorplan.stamp: STAGE_INPUTS = $(B)/synth.v flow/floorplan.tcl $(COMMON)
 $(B)/floorplan.stamp: $(B)/synth.v
 $(B)/pdn.stamp: STAGE_INPUTS = $(B)/floorplan.odb flow/pdn.tcl $(COMMON)
 $(B)/pdn.stamp: $(B)/floorplan.odb
 $(B)/place.stamp: STAGE_INPUTS = $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl flow/layout_image.py $(COMMON)
 $(B)/place.stamp: $(B)/pdn.odb
-
-$(B)/synth.v: $(B)/synth.stamp
-	$(YOSYS) -c flow/synth.tcl > $(B)/synth.log 2>&1 || { tail -30 $(B)/synth.log; exit 1; }
-	@cat $(B)/synth_cells.txt
 
 $(B)/floorplan.odb: $(B)/floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl > $(B)/floorplan.log 2>&1 || { tail -30 $(B)/floorplan.log; exit 1; }
@@ -100,6 +106,9 @@ $(B)/final.odb: $(B)/finish.stamp
 
 $(B)/final.def: $(B)/final.odb
 $(B)/final.v: $(B)/final.odb
+else
+include flow/photon_count_stages.mk
+endif
 
 # GDS: the DEF with the kit's cell and SRAM layouts merged in, read through a copy of the
 # platform's layer technology that names our LEF files
@@ -130,12 +139,16 @@ $(B)/final.png: $(B)/final.def flow/layout_image.py
 # unconstrained endpoint, an illegal macro or an unconnected supply pin
 ci-flow: place
 
-check-floorplan: $(B)/placed.odb
-	LAYOUT=$(B)/placed.odb $(OPENROAD) flow/check_floorplan.tcl
+# The release's stages check the placed database; the ECO checks its final one
+FLOORPLAN_LAYOUT ?= $(B)/placed.odb
+FLOORPLAN_DEF ?= $(B)/placed.def
+
+check-floorplan: $(FLOORPLAN_LAYOUT)
+	LAYOUT=$(FLOORPLAN_LAYOUT) $(OPENROAD) flow/check_floorplan.tcl
 
 # The check must fail on a placed DEF with one north-row bank flipped
-check-floorplan-selftest: $(B)/placed.def
-	sed -f tests/cases/floorplan_flipped_macro.sed $(B)/placed.def > $(B)/flipped_macro.def
+check-floorplan-selftest: $(FLOORPLAN_DEF)
+	sed -f tests/cases/floorplan_flipped_macro.sed $(FLOORPLAN_DEF) > $(B)/flipped_macro.def
 	! LAYOUT=$(B)/flipped_macro.def $(OPENROAD) flow/check_floorplan.tcl > $(B)/flipped_macro.log 2>&1
 	@while read -r pattern; do \
 	  grep -Eq "$$pattern" $(B)/flipped_macro.log || { echo "check-floorplan-selftest: no line matches '$$pattern'"; cat $(B)/flipped_macro.log; exit 1; }; \
@@ -148,6 +161,7 @@ ci:
 	signoff run $(CONFIG) --early $(B)/placed.odb
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) photon-count-ci
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
@@ -162,26 +176,38 @@ SOURCES := signoff/$(DESIGN).sources.toml
 supply-sources: $(B)/final.odb
 	LAYOUT=$(B)/final.odb SOURCES=$(SOURCES) $(OPENROAD) flow/supply_sources.tcl
 
-# A release run of over 10,000 cells leaves the kit's extra DRC rules out, so a run of
-# drc alone, without --release, reads them on the same layout beside it
-EXTRA_DRC_OUT := build/signoff/$(DESIGN)_extra_drc
+# Release 1.1's layout is checked while the ECO of release 1.2 is built beside it (at 8
+# threads), then the ECO layout is checked. A release run of over 10,000 cells leaves the
+# kit's extra DRC rules out, so a run of drc alone, without --release, reads them on the
+# ECO layout beside its release run. Every step runs, and the target fails if any failed.
+ECO_THREADS := 8
+ECO_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest
+EXTRA_DRC_OUT := build/signoff/$(DESIGN)_photon_count_extra_drc
 
-signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
+signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views | $(ECO_B)
 	@status=0; \
-	signoff run $(CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(B)/extra_drc.log 2>&1 & extra_drc=$$!; \
+	{ $(MAKE) eco-photon-count NUM_THREADS=$(ECO_THREADS) && $(ECO_MAKE) views NUM_THREADS=$(ECO_THREADS); } > $(ECO_B)/build.log 2>&1 & eco=$$!; \
 	signoff run $(CONFIG) --release || status=1; \
 	$(MAKE) engine-compare || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check LAYOUT=$(B)/final.odb || { echo "$$check: FAIL"; status=1; }; \
 	done; \
+	wait $$eco || { echo "ECO build: FAIL"; tail -30 $(ECO_B)/build.log; status=1; }; \
+	signoff run $(ECO_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(ECO_B)/extra_drc.log 2>&1 & extra_drc=$$!; \
+	signoff run $(ECO_CONFIG) --release || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(ECO_MAKE) $$check LAYOUT=$(ECO_B)/final.odb || { echo "$$check (ECO layout): FAIL"; status=1; }; \
+	done; \
 	wait $$extra_drc || { echo "drc with the kit's extra rules: FAIL"; status=1; }; \
-	tail -4 $(B)/extra_drc.log; \
+	tail -4 $(ECO_B)/extra_drc.log; \
 	exit $$status
 
 # runs/signoff.csv from a run of its own, since a release run only compares with it
 .PHONY: signoff-record
-signoff-record: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
+signoff-record: $(B)/final.gds $(B)/final.v supply-sources congestion-map views eco-photon-count
+	+$(ECO_MAKE) views
 	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN)_record
+	signoff run $(ECO_CONFIG) --record --out build/signoff/$(DESIGN)_photon_count_record
 
 # The flow's timing of the ECO's result against sign-off's, over the worst endpoints
 .PHONY: engine-compare
@@ -248,12 +274,14 @@ scan-shift-sim-selftest: $(NETLIST) $(SCAN_LOG)
 	@echo "scan-shift-sim-selftest: the broken chain was caught"
 
 # No control output unknown after each reset, alone and together, in a four-state RTL simulation
+XCHECK_ROOT ?= .
+
 xcheck-sim: $(DESIGN_JSON) $(RTL_FILES) | $(B)
-	tests/xcheck.sh . $(B)/xcheck
+	tests/xcheck.sh $(XCHECK_ROOT) $(B)/xcheck
 
 # The simulation must fail on a copy of the RTL whose record valid flag has lost its reset
 xcheck-sim-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
-	rm -rf $(B)/xcheck_no_reset && mkdir -p $(B)/xcheck_no_reset && cp -r rtl $(B)/xcheck_no_reset/
+	rm -rf $(B)/xcheck_no_reset && mkdir -p $(B)/xcheck_no_reset && cp -r $(XCHECK_ROOT)/rtl $(B)/xcheck_no_reset/
 	patch -s -p1 -d $(B)/xcheck_no_reset < tests/cases/xcheck_rec_valid_no_reset.patch
 	! tests/xcheck.sh $(B)/xcheck_no_reset $(B)/xcheck_no_reset/work > $(B)/xcheck_no_reset.log 2>&1
 	@while read -r pattern; do \
@@ -264,3 +292,6 @@ xcheck-sim-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 # Congestion map of the global route, trunk figures, pin map, hand-off views and the
 # floorplan picture
 include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk
+ifneq ($(B),$(ECO_B))
+include flow/photon_count.mk
+endif

@@ -118,3 +118,47 @@ chips earlier in pass n, the straddle masks at pass boundaries, the clear
 behind the final pass, the SRAM read to its register (about 1.1 ns left), the
 lane accumulate, the gate enable paths, both SRAM rows and the north pins in
 the channel, and the IR drop plan.
+
+Review of the PHOTONS change (release 1.2)
+------------------------------------------
+
+The change of release 1.2 (the ``PHOTONS`` register) and its ECO plan were
+read in one review pass that had only the requirement, the change and the
+released specification and interface. No flow was run for it.
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-24 high     If a photon counts only when it increments a     Every photon folded into the set counts, hits    ``workload``, ``limits``
+               bin, a hit on a saturated bin is lost and the    on a saturated bin included. The count stops at  and the directed
+               count tops out at 2,048 x 65,535, so its own     0xFFFFFFFF, and a directed test reaches that     saturation test
+               saturation never happens. Counting every hit     from a count preloaded in simulation.            (``make photons-saturation``)
+               needs 2^32 photons (43 s of input) to saturate,
+               which no bench run reaches.
+DR-25 medium   Routing before repair leaves the hold cells,     Every repair round is followed by detailed       ECO run record, and
+               diodes and resized cells of the repair           placement, incremental global and detailed       sign-off's routing, LVS and
+               unrouted, and the final extraction no longer     routing of the nets it touched and a new         DRC on the ECO layout
+               matches the layout.                              extraction. Fill comes last.
+DR-26 medium   "Nearest chain" can stitch a new ``clk_core``    New flops join the nearest ``clk_core`` chain    Scan shift simulation and
+               flop into the ``clk_cfg`` or ``clk_ts`` chain,   only.                                            sign-off's shift-mode hold
+               which mixes clocks in one chain and leaves the                                                    on the ECO layout
+               shift step from a ``clk_ts`` flop about 1.5 ns
+               short on hold.
+DR-27 medium   About 96 new flops on existing leaves push them  New flops join leaves with room, or one new     ``check-clocks`` and
+               past the fanout limit of 8 and load leaves that  leaf buffer per group of up to eight, driven     sign-off's electrical and
+               cannot be padded again. The latest sink has      from the parent of the nearest leaf of the same  frozen checks on the ECO
+               0.069 ns left under 2.7 ns.                      branch and padded to its arrival. Insertion      layout
+                                                                delay is checked before routing.
+DR-28 low      The routed start database has a filler in every  The ECO starts from the routed database before   Sign-off's frozen check on
+               free site, so with start cells locked the first  fill, and fills at the end.                      the ECO layout
+               new cell finds no place, and removing fillers
+               removes start cells that no exception names.
+===== ======== ================================================ ================================================ ===========================
+
+Checked and found to hold: offset 0x050 is free, the reset and SLVERR rules
+match those of the other core counters, the dropped-record, overrun and
+disable rules agree with ``UPDATE_CYCLES`` and the swap, a read that meets an
+update returns the old or the new value across the timed 1:2 boundary, the
+gated share stays at 84.7% or more even with every new flop ungated, a 32-bit
+counter step fits in 8.70 ns, and the LEF can stay the same with pins and
+outline kept.

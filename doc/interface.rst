@@ -196,6 +196,9 @@ Offset Name           Access Reset        Fields
                                           record
 0x048  DISCARDED      RO*    0            [31:0] photons discarded, saturating
 0x04C  RECORDS_LOST   RO*    0            [15:0] records dropped, saturating
+0x050  PHOTONS        RO*    0            [31:0] photons counted into the set of
+                                          the last record, saturating (added in
+                                          release 1.2)
 0x800  CODE           RW*    not reset    Code memory, 512 words at
                                           0x800 + 4 x word, [15:0] data
 ====== ============== ====== ============ ===========================================
@@ -227,6 +230,18 @@ epoch markers.
 ``UPDATE_CYCLES`` counts from the cycle in which the core takes the swap
 marker to the cycle in which the record is offered to the queue.
 
+``PHOTONS`` gives the number of photons that were folded into the histogram
+set of the most recent record. Every folded photon counts, a repeat hit on a
+bin and a hit on a saturated bin included, while epoch markers and discarded
+photons never count. The count of a set starts at 0 when the set starts to
+accumulate, keeps running while its swap is held back, and stops at
+0xFFFFFFFF. ``PHOTONS`` takes the count of the searched set in the
+``clk_core`` cycle in which its record is offered to the queue, the cycle in
+which ``UPDATE_CYCLES`` is updated, whether the queue takes the record or
+drops it. Clearing ``enable`` discards the count of the accumulating set with
+the set, and ``PHOTONS`` keeps its value. ``rst_core_n`` sets it to 0, and
+``rst_cfg_n`` and ``rst_ts_n`` leave it.
+
 Ordering on one register or word
 --------------------------------
 
@@ -246,6 +261,13 @@ written while a search uses that code may be read by the search either before
 or after the write. ``WINDOW`` written twice before a swap applies the later
 value. A register written in the same ``clk_cfg`` cycle in which the core
 takes a swap marker may or may not be used by that swap.
+
+A read of ``STATUS``, ``UPDATE_CYCLES``, ``DISCARDED``, ``RECORDS_LOST`` or
+``PHOTONS`` that meets an update of that register returns either the value
+before the update or the value after it, never a mix of the two. For
+``PHOTONS`` and ``UPDATE_CYCLES`` a read accepted in the ``clk_cfg`` cycle
+that holds the record's offer may return either value, and a read accepted
+one ``clk_cfg`` cycle or more later returns the new one.
 
 Resets
 ------

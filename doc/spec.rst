@@ -111,6 +111,48 @@ search, its clear and its decision to finish, then writes zero to all 512 words
 of all eight banks together through port A, and only then accepts an epoch
 marker. This covers random SRAM contents after power-up, reset and scan shift.
 
+Photon count
+~~~~~~~~~~~~
+
+Release 1.2 adds the ``PHOTONS`` register. It is built from three 32-bit
+registers in ``mng_seq``, next to ``discarded`` and ``update_cycles``:
+
+==================== ========================================= =================
+Flop                 Loads                                     When
+==================== ========================================= =================
+u_seq.photon_count   0, or its value plus 1 up to 0xFFFFFFFF   set start, or
+                                                               photon accepted
+u_seq.photon_held    photon_count                              swap
+u_seq.photons        photon_held                               rec_push
+==================== ========================================= =================
+
+A photon counts when it is a FIFO word that is not a marker and
+``photon_accept`` is high, which is the condition under which the fold unit
+takes it into its pipeline. Discarded photons and markers never count. A set
+starts at the first marker after the clear and at each swap, and both return
+the count to 0. A marker whose swap is held back is not a start, so the count
+runs on into the same set. A marker is never a photon, so a start and an
+increment can't fall in one cycle, and at a swap ``photon_held`` takes the
+final count of the set that goes to search while ``photon_count`` starts again
+from 0 for the other set.
+
+``photons`` loads in the ``rec_push`` cycle, the cycle in which
+``update_cycles`` loads, whether or not the queue has room. The next swap can
+come only after the search has gone idle, which is at least one cycle after its
+``rec_push``, so ``photon_held`` is never replaced before it is used. When
+``enable`` is cleared, ``photon_count`` keeps its stale value, but photons are
+discarded from then on and the first marker after the next clear restarts it.
+A swap taken before the disable keeps its held count and reports it with its
+record.
+
+All three registers are on the ungated ``clk_core`` branch that also clocks
+``discarded`` and ``update_cycles``, and ``rst_core_n`` (through its
+synchronizer) clears them. That branch has no gate, so it is clocked in every
+cycle and no enable has to cover the cycles in which these registers load.
+Counted against run r12, the 96 ungated flops lower the gated share of the
+``clk_core`` flops from 86.2% (4,826 of 5,601) to 84.7% (4,826 of 5,697),
+still above the required 75%.
+
 Correlator
 ----------
 

@@ -1,11 +1,12 @@
-# Liberty model against flat timing of the routed block at its ports, at one corner: STAGE=flat
-# and then STAGE=model
+# Liberty model against flat timing of the routed block at its ports, in one mode at one corner:
+# STAGE=flat and then STAGE=model
 source [file join [file dirname [info script]] views_corner.tcl]
 
+set mode $::env(MODE)
 set check_dir $::env(CHECK_DIR)
-set flat_slacks $check_dir/flat_$corner.tsv
+set flat_slacks $check_dir/flat_${mode}_$corner.tsv
 set wrapper_netlist $check_dir/wrapper.v
-set wrapper_sdc $check_dir/wrapper_$corner.sdc
+set wrapper_sdc $check_dir/wrapper_${mode}_$corner.sdc
 
 # The model holds one value a check, measured with the edge of the sg13g2_buf_4 driver at
 # the port, and moves each early clock to output table by one offset. That leaves a few ps
@@ -64,8 +65,8 @@ if {$::env(STAGE) eq "flat"} {
   read_db $::env(LAYOUT)
   read_spef $::env(SPEF)
   set ::clock_tree_built 1
-  read_mode_constraints func
-  set flat_sdc $check_dir/flat_$corner.sdc
+  read_mode_constraints $mode
+  set flat_sdc $check_dir/flat_${mode}_$corner.sdc
   write_sdc -no_timestamp -digits 4 $flat_sdc
 
   # Wrapper netlist, one instance of the block with every signal port brought out
@@ -149,7 +150,7 @@ if {$::env(STAGE) eq "flat"} {
     puts $stream [join $row "\t"]
   }
   close $stream
-  puts "Flat timing at $cell_corner: [llength [budget_ports $flat_sdc]] ports written to $flat_slacks"
+  puts "Flat timing in $mode mode at $cell_corner: [llength [budget_ports $flat_sdc]] ports written to $flat_slacks"
   exit
 }
 
@@ -161,6 +162,11 @@ read_verilog $wrapper_netlist
 link_design ${design_name}_wrapper
 read_sdc $wrapper_sdc
 set model_rows [port_slacks [budget_ports $wrapper_sdc]]
+set stream [open $check_dir/model_[file rootname [file tail $::env(MODEL)]].tsv w]
+foreach row $model_rows {
+  puts $stream [join $row "\t"]
+}
+close $stream
 
 set flat {}
 set stream [open $flat_slacks]
@@ -173,6 +179,8 @@ close $stream
 set failures 0
 set groups {}
 set bounded {}
+set compared 0
+set largest {0 {}}
 set model {}
 foreach row $model_rows {
   dict set model [lindex $row 0] $row
@@ -200,6 +208,18 @@ dict for {name row} $flat {
       continue
     }
     if {$flat_slack eq "none"} continue
+
+    # Each port on its own, so that a port behind the worst of its group is held too
+    set difference [expr {$model_slack - $flat_slack}]
+    if {abs($difference) > $tolerance} {
+      puts [format "FAIL  %s %s: %.3f ns flat, %.3f ns through the model" $name $check $flat_slack $model_slack]
+      incr failures
+    }
+    if {abs($difference) >= abs([lindex $largest 0])} {
+      set largest [list $difference "$name $check"]
+    }
+    incr compared
+
     set group "$clock ${direction}s $check"
     foreach {kind slack} [list flat $flat_slack model $model_slack] {
       if {![dict exists $groups $group $kind] || $slack < [lindex [dict get $groups $group $kind] 0]} {
@@ -215,7 +235,7 @@ dict for {name row} $model {
   }
 }
 
-puts [format "Liberty check at %s: worst slack per port group, flat block and model (tolerance %.0f ps)" $cell_corner [expr {$tolerance * 1000}]]
+puts [format "Liberty check in %s mode at %s: worst slack per port group, flat block and model (tolerance %.0f ps)" $mode $cell_corner [expr {$tolerance * 1000}]]
 puts [format "      %-26s %-28s %-28s %s" group "flat, ns" "model, ns" difference]
 foreach group [lsort [dict keys $groups]] {
   lassign [dict get $groups $group flat] flat_slack flat_port
@@ -228,6 +248,7 @@ foreach group [lsort [dict keys $groups]] {
   puts [format "%s  %-26s %-28s %-28s %+.3f" [expr {$passed ? "PASS" : "FAIL"}] $group \
     [format "%.3f (%s)" $flat_slack $flat_port] [format "%.3f (%s)" $model_slack $model_port] $difference]
 }
+puts [format "Liberty check per port: %d slacks compared, largest difference %+.3f ns (%s)" $compared {*}$largest]
 if {[llength $bounded]} {
   puts "Not compared: [join [lsort $bounded] {, }], whose every path ends under a set_max_delay to an inner pin"
 }

@@ -1,4 +1,4 @@
-# Liberty timing model of the routed block at one corner, functional mode
+# Liberty timing model of the routed block at one corner in one mode of the constraints
 source [file join [file dirname [info script]] views_corner.tcl]
 
 read_db $::env(LAYOUT)
@@ -10,10 +10,13 @@ set ::clock_tree_built 1
 # load into the pin's capacitance, so the SDC is read without them. Each input keeps the
 # edge of the driver instead, because the first clock buffer is 50 ps slower on it than
 # on an ideal edge.
-read_mode_constraints func {set_driving_cell set_load set_input_delay set_output_delay}
+set mode $::env(MODE)
+read_mode_constraints $mode {set_driving_cell set_load set_input_delay set_output_delay}
 source $::env(PORT_SLEWS)
 
-write_timing_model -library_name ${design_name}_$cell_corner -cell_name $design_name $::env(MODEL_RAW)
+# The cell keeps the block's name in every mode, and each library is named like its file
+set library_name [expr {$mode eq "func" ? $design_name : "${design_name}_$mode"}]_$cell_corner
+write_timing_model -library_name $library_name -cell_name $design_name $::env(MODEL_RAW)
 
 set rows [open $::env(MARGINS) w]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
@@ -33,6 +36,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # figures would be optimistic by 5% of the tree and data path inside the block (up to
 # 0.34 ns at the slow corner in run r07). Each input is launched at time 0 of any clock,
 # and the margin is measured from the path's start, as write_timing_model does.
+# Paths under set_max_delay share one path group across the clocks, so the worst margin of
+# a clock can lie far down the group. Every endpoint is read (the resets reach every flop in
+# shift).
 set launch [lindex [all_clocks] 0]
 set measured 0
 foreach port [get_ports -filter "direction == input"] {
@@ -42,7 +48,7 @@ foreach port [get_ports -filter "direction == input"] {
   foreach side {max min} check {setup hold} {
     foreach rf {rise fall} {
       set worst {}
-      foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+      foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
         set edge [$end target_clk_edge]
         if {$edge eq "NULL"} continue
         set path [$end path]
@@ -106,4 +112,4 @@ foreach port [get_ports -filter "direction == output"] {
   }
 }
 close $rows
-puts "Liberty model: $design_name at $cell_corner (SRAM $sram_corner), $measured derated check values, $outputs early clock to output arrivals"
+puts "Liberty model: $design_name in $mode mode at $cell_corner (SRAM $sram_corner), $measured derated check values, $outputs early clock to output arrivals"

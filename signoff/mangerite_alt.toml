@@ -88,15 +88,5 @@ reason = "in scan shift test_mode bypasses the reset synchronizers, and the test
 [power]
 mode = "func"
 
-# Hand-off views, committed beside their generators (make views, then make views-update)
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/mangerite_alt/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/mangerite_alt/views/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "build/mangerite_alt/views/*.sdc"
+# The committed hand-off views are those of the release 1.2 ECO layout, so the ECO's
+# configuration (mangerite_alt_photon_count.toml) compares them with a rebuild

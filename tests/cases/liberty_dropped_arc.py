@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
-"""Writes a copy of a block timing model without the setup arc of rec_ready.
+"""Writes a copy of a block timing model without the setup arc of one input pin.
 
-usage: liberty_dropped_arc.py MODEL OUT
+usage: liberty_dropped_arc.py MODEL PIN OUT
 """
 import re
 import sys
 
-model, out = sys.argv[1:]
+model, pin, out = sys.argv[1:]
 lines = open(model).read().split("\n")
-start = next((number for number, line in enumerate(lines) if re.match(r'\s*pin\("rec_ready"\)\s*\{', line)), None)
+start = next((number for number, line in enumerate(lines) if re.match(r'\s*pin\("%s"\)\s*\{' % re.escape(pin), line)), None)
 if start is None:
-    print("liberty_dropped_arc: no pin rec_ready in %s" % model)
+    print("liberty_dropped_arc: no pin %s in %s" % (pin, model))
     sys.exit(1)
 
 # The timing group of the pin whose type is setup_rising, from its opening line to its closing brace
@@ -35,5 +35,5 @@ for number in range(start, len(lines)):
     depth += lines[number].count("{") - lines[number].count("}")
     if depth == 0 and number > start:
         break
-print("liberty_dropped_arc: rec_ready has no setup_rising arc in %s" % model)
+print("liberty_dropped_arc: %s has no setup_rising arc in %s" % (pin, model))
 sys.exit(1)
