@@ -110,3 +110,22 @@ start = "build/mangerite_alt/eco.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "the ECO sweeps the gates that the change leaves dead, and adds flops and leaf clock buffers"
+
+# The ECO's own targets. The estimate comes from the patched synthesis before the first
+# ECO run (flow/eco_cones.py): 486 cone gates and 96 flops added, 275 gates of the old
+# cones swept, and 1,357 nets whose pins change (runs/r13-eco.rst); each bound is twice it.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1164
+
+[[goal]]
+figure = "cells_removed"
+max = 550
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2714
