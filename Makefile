@@ -277,13 +277,13 @@ scan-shift-sim-selftest: $(NETLIST) $(SCAN_LOG)
 XCHECK_ROOT ?= .
 
 xcheck-sim: $(DESIGN_JSON) $(RTL_FILES) | $(B)
-	tests/xcheck.sh $(XCHECK_ROOT) $(B)/xcheck
+	DESIGN_JSON=design.json tests/xcheck.sh $(XCHECK_ROOT) $(B)/xcheck
 
 # The simulation must fail on a copy of the RTL whose record valid flag has lost its reset
 xcheck-sim-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	rm -rf $(B)/xcheck_no_reset && mkdir -p $(B)/xcheck_no_reset && cp -r $(XCHECK_ROOT)/rtl $(B)/xcheck_no_reset/
 	patch -s -p1 -d $(B)/xcheck_no_reset < tests/cases/xcheck_rec_valid_no_reset.patch
-	! tests/xcheck.sh $(B)/xcheck_no_reset $(B)/xcheck_no_reset/work > $(B)/xcheck_no_reset.log 2>&1
+	! DESIGN_JSON=design.json tests/xcheck.sh $(B)/xcheck_no_reset $(B)/xcheck_no_reset/work > $(B)/xcheck_no_reset.log 2>&1
 	@while read -r pattern; do \
 	  grep -Eq "$$pattern" $(B)/xcheck_no_reset.log || { echo "xcheck-sim-selftest: no line matches '$$pattern'"; cat $(B)/xcheck_no_reset.log; exit 1; }; \
 	done < tests/cases/xcheck_rec_valid_no_reset.expected

@@ -25,6 +25,7 @@ $(ECO_SRC)/design.json: $(ECO_PATCH) design.json $(wildcard rtl/*.sv model/*.sv 
 eco-photon-count: $(B)/eco.odb photon-count-src
 	+$(ECO_MAKE) gds
 
-# The bench of the patched copy, for CI
+# The bench of the patched copy and the saturation test, for CI
 photon-count-ci: photon-count-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN)_photon_count_ci
+	+$(ECO_MAKE) photons-saturation photons-saturation-selftest
