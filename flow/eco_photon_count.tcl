@@ -1,6 +1,7 @@
 # PHOTONS ECO of release 1.2, physical part, on the database of the logical edit
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
+source $flow_dir/eco_photon_common.tcl
 
 set started [clock seconds]
 set step_started $started
@@ -19,14 +20,7 @@ set new_flop_names [read_names $list_dir/new_flops.txt]
 set new_gate_names [read_names $list_dir/new_gates.txt]
 set swept_names [read_names $list_dir/swept_cells.txt]
 
-read_db $edited_db
-set ::clock_tree_built 1
-read_constraints
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal $route_layers -clock $route_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_layout $edited_db
 source $flow_dir/clock_query.tcl
 source $flow_dir/clock_balance.tcl
 set block [ord::get_db_block]
@@ -68,6 +62,7 @@ dict for {name record} $start_cells {
     utl::error FLW 64 "start cell $name is [expr {$gone ? "gone but not listed as swept" : "listed as swept but still there"}]"
   }
 }
+
 # A net named like a cell makes the SPEF ambiguous (net:node against cell:pin), and
 # read_spef then drops its parasitics with only a warning, so such a net is renamed
 set renamed 0
@@ -79,18 +74,21 @@ foreach net [signal_nets $block] {
 }
 puts "Edit: [llength $new_flops] new flops, [llength $new_gates] new gates, [dict size $swept] swept cells, $renamed nets renamed"
 
-# Clock pins of the new flops come off whatever the edit gave them, so that the clock
-# nets are the start's again while the start's arrivals are measured
-set clock_pins {}
+# The new flops belong to the ungated clk_core branch. Their clock pins come off the port
+# net, where the edit leaves them, so that the clock nets are the start's again while the
+# start's arrivals are measured.
 foreach inst $new_flops {
   set iterm [$inst findITerm CLK]
-  if {[$iterm getNet] ne "NULL"} {
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getName] ne "clk_core"} {
+    utl::error FLW 59 "new flop [$inst getName] is clocked from [$net getName], not from clk_core"
+  }
+  if {$net ne "NULL"} {
     $iterm disconnect
   }
 }
 
-# Clock arrivals at the slow corner on the start's extracted parasitics, and the clk_core
-# sinks of the ungated branch, which the new flops join
+# Start slack and clock arrivals on the start's extracted parasitics
 read_spef -corner slow ${start_spef}_slow.spef
 read_spef -corner fast ${start_spef}_fast.spef
 set extracted_arrivals [core_arrivals]
@@ -172,7 +170,6 @@ foreach pass {1 2} {
   }
 }
 legalize
-
 set changed_nets 0
 foreach net [signal_nets $block] {
   set name [$net getName]
@@ -259,11 +256,11 @@ proc q_net {inst} {
   return [$iterm getNet]
 }
 
+# The start's lengths are printed in another form, since the scan shift test reads every
+# "Scan chain N:" line of this log
 set chains [trace_chains]
-set chains_listed {}
-foreach flops $chains {
-  puts [format "Start scan chain %d: %5d flops" [llength $chains_listed] [llength $flops]]
-  lappend chains_listed $flops
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  puts [format "Start scan chain %d: %5d flops" $chain [llength [lindex $chains $chain]]]
 }
 set core_chains 8
 
@@ -318,7 +315,6 @@ foreach inst $new_flops {
 
 # A chain takes its new flops as one run in serpentine order, cut in where that adds the
 # least wire. A cut never falls behind a synchronizer's first stage.
-set scd_changed {}
 dict for {chain flops} $joining {
   set run [serpentine $flops]
   set first [lindex $run 0]
@@ -345,7 +341,6 @@ dict for {chain flops} $joining {
     set previous [q_net $inst]
   }
   $scd connect $previous
-  lappend scd_changed [$after getName]
   lset chains $chain [concat [lrange $chain_flops 0 $index] $run [lrange $chain_flops $index+1 end]]
   puts [format "Scan chain %d takes %d new flops after %s, %.0f um of added wire" $chain [llength $run] \
     [[lindex $chain_flops $index] getName] [dbu [lindex $best 0]]]
@@ -664,6 +659,41 @@ set dropped [drop_changed_wires $start_pins]
 route_global
 set drc [route_detailed route]
 write_db $build_dir/eco_pc_route.odb
-step_done route "$dropped routed nets changed, their wires removed; $drc DRC markers"
+step_done route "$dropped nets routed again or anew; $drc DRC markers"
 
-# 5. Repair rounds on extracted parasitics
+# 5. Repair rounds on extracted parasitics, and 6. fill and outputs
+# Each round is a session of its own (flow/eco_photon_round.tcl) on the saved layout and
+# its extraction, which runs in a session of its own too, because extraction drops the
+# router's patches from the database it runs on. A round that finds the layout clean,
+# or the last one, fills it and writes the outputs.
+set max_rounds 3
+set ::env(ECO_LISTS) $list_dir
+set ::env(ECO_START_SETUP) $start_setup
+set ::env(ECO_START_HOLD) $start_hold
+set name route
+for {set round 1} {$round <= $max_rounds + 1} {incr round} {
+  set ::env(LAYOUT) $build_dir/eco_pc_$name.odb
+  set ::env(SPEF_PREFIX) $build_dir/eco_pc_$name
+  exec openroad -no_init -threads $::env(NUM_THREADS) -exit $flow_dir/extract.tcl >& $build_dir/eco_pc_${name}_extract.log
+  set ::env(ECO_ROUND) $name
+  set ::env(ECO_ROUND_NUMBER) $round
+  set ::env(ECO_LAST) [expr {$round > $max_rounds}]
+  set log $build_dir/eco_pc_${name}_session.log
+  if {[catch {exec openroad -no_init -threads $::env(NUM_THREADS) -exit $flow_dir/eco_photon_round.tcl >& $log}]} {
+    utl::error FLW 75 "round session on eco_pc_$name.odb failed, see $log"
+  }
+  set stream [open $log]
+  set state ""
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(ECO|Antenna round)} $line]} { puts $line }
+    regexp {^ECO state: (\w+)} $line -> state
+  }
+  close $stream
+  if {$state eq "finished"} break
+  if {$state ne "repaired"} {
+    utl::error FLW 76 "round session on eco_pc_$name.odb ended without a state, see $log"
+  }
+  set name round_$round
+}
+step_done repair "[expr {$round - 1}] repair rounds, fill and outputs"
+puts "ECO result: run time [expr {([clock seconds] - $started + 30) / 60}] minutes"

@@ -37,7 +37,7 @@ photons-saturation-selftest: $(DESIGN_JSON) | $(B)
 # Layout ECO: placement of the new cells beside their cones, scan, clock leaves, routing,
 # repair rounds each routed and extracted, and fill
 SCAN_LOG := $(B)/eco.log
-$(B)/eco.stamp: STAGE_INPUTS = $(B)/netlist/netlist.odb $(START)/eco.odb flow/eco_photon_count.tcl flow/extract.tcl \
+$(B)/eco.stamp: STAGE_INPUTS = $(B)/netlist/netlist.odb $(START)/eco.odb flow/eco_photon_count.tcl flow/eco_photon_round.tcl flow/eco_photon_common.tcl flow/extract.tcl \
   flow/extraction.tcl flow/clock_query.tcl flow/clock_balance.tcl $(COMMON)
 $(B)/eco.stamp: $(B)/netlist/netlist.odb
 
@@ -48,3 +48,8 @@ $(B)/final.odb: $(B)/eco.stamp
 
 $(B)/final.def: $(B)/final.odb
 $(B)/final.v: $(B)/final.odb
+
+# The sign-off configuration's [frozen] except list, from this ECO's list
+.PHONY: photon-count-frozen
+photon-count-frozen: $(B)/final.odb flow/frozen_except.py
+	python3 flow/frozen_except.py $(B)/eco_pc_frozen_except.txt signoff/$(DESIGN)_photon_count.frozen.toml

@@ -1,5 +1,5 @@
 # Mangerite-ALT release 1.2: the PHOTONS register as an ECO on the routed release 1.1 block
-include = ["signoff/mangerite_alt.limits.toml", "signoff/mangerite_alt.sources.toml"]
+include = ["signoff/mangerite_alt.limits.toml", "signoff/mangerite_alt.sources.toml", "signoff/mangerite_alt_photon_count.frozen.toml"]
 name = "mangerite_alt_photon_count"
 # The patched copy of the RTL, model and bench that make builds from eco/photon_count.patch
 design = "build/mangerite_alt_photon_count/src/design.json"
@@ -104,11 +104,11 @@ built = "build/mangerite_alt_photon_count/views/*.lib"
 committed = "views/*.sdc"
 built = "build/mangerite_alt_photon_count/views/*.sdc"
 
-# The routed release 1.1 block before fill; fill is added again at the end
+# The routed release 1.1 block before fill; fill is added again at the end. The except
+# list is generated from the ECO run (make photon-count-frozen).
 [frozen]
 start = "build/mangerite_alt/eco.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
 reason = "the ECO sweeps the gates that the change leaves dead, and adds flops and leaf clock buffers"
 
 # The ECO's own targets. The estimate comes from the patched synthesis before the first
