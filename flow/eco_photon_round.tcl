@@ -78,6 +78,9 @@ if {!$clean && !$last} {
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $driven [$net getName]]} continue
+    # A held start net keeps the start's pins and wires, which sign-off passed, and the
+    # resizer can't buffer it (RSZ-3003 on set_read_data[119] in run r13)
+    if {[$net isDoNotTouch]} continue
     set driver [net_driver $net]
     if {$driver eq ""} continue
     dict set driven [$net getName] 1
