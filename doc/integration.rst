@@ -5,8 +5,10 @@ Mangerite-ALT is the coded photon-counting altimeter processor of one lidar
 beam, a flat IHP SG13G2 block that the chip places three times, each between
 its beam's timestamp front end (west) and the science formatter (east). These
 notes give the chip team what it needs to place, feed, clock and test the
-block. Every figure names the run whose layout it comes from. Run r12 is the
-release run of release 1.1, and its layout is the one handed over.
+block. Every figure names the run whose layout it comes from. Release 1.2
+adds the ``PHOTONS`` register as an ECO on release 1.1's routed layout, and
+the ECO layout of run r13 is the one handed over. Its pins, outline, supply
+straps and LEF are those of release 1.1.
 
 Pins
 ----
@@ -126,10 +128,10 @@ late and early, to the table within 1 ps, which is the table's rounding.
 
 ``make check-clocks`` judges the specification's insertion window with the
 SDC's sg13g2_buf_4 driving each clock port, as sign-off times the block, so
-it reads the driver's own delay on top of the table. On the layout of run r12
-at the slow corner this is 0.049 ns for ``clk_core``, 0.050 ns for
+it reads the driver's own delay on top of the table. On the layout of run r13
+at the slow corner this is 0.049 ns for ``clk_core``, 0.051 ns for
 ``clk_cfg`` and 0.085 ns for ``clk_ts``. The earliest ``clk_core`` flop is at
-2.298 ns in the table and at 2.347 ns in ``make check-clocks``, and the
+2.310 ns in the table and at 2.359 ns in ``make check-clocks``, and the
 specification's 2.3 ns applies to the second, with the driver. The offset is nearly the same at every sink of a
 clock, so the skew is unchanged to 1 ps. In the block's own constraints the
 port budgets count from the clock edge at one of our registers, so they are
@@ -163,8 +165,8 @@ Ports                            Clock     Input (ns)     Output (ns)    Counted
 ``scan_in``, ``scan_out`` 9      clk_ts    0 to 5.00      0 to 5.00      the mean ``clk_ts`` arrival
 ================================ ========= ============== ============== ======================================
 
-For example, at the slow corner of run r12 a ``clk_core`` edge reaches our
-flops at 2.513 ns on average after the edge at the driver's input, and the formatter's registers must be clocked at
+For example, at the slow corner of run r13 a ``clk_core`` edge reaches our
+flops at 2.538 ns on average after the edge at the driver's input, and the formatter's registers must be clocked at
 that time too. ``rec_data`` must then reach our pin within 8.70 - 3.9 - 0.261
 = 4.54 ns of that edge, and the path on to the formatter's register has the
 remaining 3.9 ns. The scan ports carry no data in functional use, so they get
@@ -205,13 +207,13 @@ The block has ten scan chains of the kit's scan flops, stitched by placement.
 Each chain runs on one clock:
 
 ===== ========= ============================
-Chain Clock     Flops (run r12)
+Chain Clock     Flops (run r13)
 ===== ========= ============================
 0     clk_core  706
 1     clk_core  700
-2     clk_core  701
-3     clk_core  700
-4     clk_core  700
+2     clk_core  703
+3     clk_core  763
+4     clk_core  731
 5     clk_core  700
 6     clk_core  700
 7     clk_core  694
@@ -223,8 +225,9 @@ All chain ports are on the north edge, chain 9 included, although its clock
 enters from the west. In shift ``scan_en`` is 1, which makes the flops take
 scan data and holds the five regional clock gates open, and ``test_mode`` is
 1, which bypasses every reset synchronizer so that the tester controls the
-resets directly. The tester holds the resets inactive during shift. The longest
-chain needs 706 shift cycles, 35.3 us at 20 MHz. In functional use both
+resets directly. The tester holds the resets inactive during shift. The 96
+flops of release 1.2 joined chains 2, 3 and 4, the nearest ``clk_core``
+chains. The longest chain needs 763 shift cycles, 38.2 us at 20 MHz. In functional use both
 ``scan_en`` and ``test_mode`` must be held at 0.
 
 Shift writes random data into every SRAM, because the gates are open and the
@@ -242,9 +245,11 @@ read back over AXI.
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout into
-``build/mangerite_alt/views/``. It reads the layout as it stands, so ``make
-gds`` must have built it first:
+``make views BUILD_DIR=build/mangerite_alt_photon_count`` builds the hand-off
+views from the ECO layout into ``build/mangerite_alt_photon_count/views/``.
+It reads the layout as it stands, so ``make eco-photon-count`` must have
+built it first (``make views`` alone does the same for release 1.1's
+layout):
 
 ======================= ==================================================
 View                    Variants
@@ -252,7 +257,8 @@ View                    Variants
 GDS                     one
 LEF                     one
 Liberty                 slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
-                        each as a late and an early (``_min``) model
+                        each as a late and an early (``_min``) model, for
+                        the functional mode and for scan shift (``_shift``)
 Verilog netlist         with and without physical cells
 SPEF                    the same three corners
 SDC                     func and shift modes, each at the three corners
@@ -262,11 +268,14 @@ The LEF, the Liberty views and the SDC are also committed under ``views/``.
 Liberty holds one delay an arc, so the clock-to-output arcs of the main model
 are the late ones and those of the ``_min`` model the early ones. A top must
 read the ``_min`` model with ``read_liberty -min``, or hold on our outputs is
-up to 0.09 ns optimistic. The models are for the functional mode, measured
-with the ``sg13g2_buf_4`` edge at each input. ``make check-liberty`` times the
-block through its model at the slow and fast corners and compares the worst
-slack of each port group with flat timing of the routed block (20 ps
-tolerance). The SDC views are plain SDC, one file for each mode and corner,
+up to 0.09 ns optimistic. The models are measured with the ``sg13g2_buf_4``
+edge at each input. The shift models hold the setup and hold of every
+``scan_in`` and the clock to output of every ``scan_out`` at the 50 ns shift
+period with ``scan_en`` held at 1, besides the functional ports' arcs, which
+stay timed in shift. ``scan_en`` and ``test_mode`` have no arcs in either
+model. ``make check-liberty`` times the block through each model at the slow
+and fast corners, in both modes, and compares the slack of every port with
+flat timing of the routed block (20 ps tolerance). The SDC views are plain SDC, one file for each mode and corner,
 with no procedure and nothing sourced, so that a top can read and merge
 them. Each budget that counts from the mean clock arrival is written as a
 number for its corner, with the reference register and its arrivals in a

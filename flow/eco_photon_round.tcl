@@ -183,15 +183,16 @@ puts [format "ECO result: %d cells added (fill aside), %d removed, %d resized, 0
 puts [format "ECO result: setup %.3f ns at slow, hold %.3f ns at fast, clk_core insertion %.3f to %.3f ns (extracted, slow)" \
   $setup $hold [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
-# Names for the sign-off configuration's [frozen] except: new flops, clock cells, swept
-# cells and every start cell whose size or connections changed
+# Names for the sign-off configuration's [frozen] except: new flops, clock cells and swept
+# cells. Start cells that were resized or rewired in place are no change of placement or
+# tree to sign-off, which fails an except name that matches nothing (run r13).
 set except {}
 foreach inst [$block getInsts] {
   if {[dict exists $new_names [$inst getName]] && [[$inst getMaster] isSequential] || [string match eco_pc_clock_* [$inst getName]]} {
     lappend except [$inst getName]
   }
 }
-lappend except {*}[dict keys $swept] {*}$resized {*}$rewired
+lappend except {*}[dict keys $swept]
 set stream [open $build_dir/eco_pc_frozen_except.txt w]
 puts $stream [join [lsort -unique $except] "\n"]
 close $stream

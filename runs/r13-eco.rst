@@ -40,3 +40,77 @@ on the edited database before any layout work (6 of 6 items, 6,344
 registers), and failed, as it must, on a copy with two cone inputs swapped::
 
     2 of 6344 registers' next states differ: u_axi.s_axi_rdata[0], u_axi.s_axi_rdata[10]
+
+Trial on release 1.1's r12 database
+-----------------------------------
+
+The first layout ECO ran on r12's routed database with a script that kept
+one OpenROAD session from routing through every repair round. That session
+read +0.288 ns of setup slack at the end, and sign-off (``signoff run`` of
+``signoff/mangerite_alt_photon_count.toml``, no ``--release``) read::
+
+    FAIL  slack   setup/func/slow_1p08V_125C: -0.11978 ns (at least 0),
+          u_seq.photon_count[4]$_DFFE_PN0P_/Q to u_seq.photon_count[30]$_DFFE_PN0P_/D
+    FAIL  frozen  fail placement: 275 changes: _58736_ (removed), ...
+                  fail clock_tree: 114 changes: eco_pc_clock_leaf_0 (added), ...
+
+A fresh session on the same layout and parasitics read the same -0.12 ns, so
+the repaired session's timer was stale, and the repair had stopped on a figure
+that was not there. The path is the incrementer's carry chain, 20 gates from
+``photon_count[4]`` through x1 cells with 0.84 and 0.87 ns stages. Every repair
+round and the fill now run in a session of their own (``flow/eco_photon_round.tcl``),
+each on the saved layout and a new extraction. The frozen failures were the
+expected changes, which the generated except list
+(``signoff/mangerite_alt_photon_count.frozen.toml``) now names. Everything
+else of that run passed, equivalence, LVS, DRC, gate-level simulation and
+the bench included.
+
+The flow is not bit-for-bit repeatable against r12
+--------------------------------------------------
+
+A clean checkout of this commit rebuilt release 1.1 (``make gds``, 10
+threads) with the same stage stamps as r12, and got another layout: 4 flops of
+the photon FIFO came out of placement mirrored the other way, and everything
+after placement followed. Its setup and hold read +0.458 and +0.077 ns against
+r12's +0.460 and +0.079. A third run of the placement stage alone, from the
+same floorplan database, gave exactly the rebuild's placement, so today's
+flow repeats itself, and r12's placement was the odd one. The cause was not
+found. Because the hand-off SDC names the reference register's clock arrival,
+the views of this rebuild differ from r12's in their text. The ECO of run r13
+therefore starts from this rebuild, not from r12's database.
+
+Run r13
+-------
+
+The ECO ran on the clean rebuild at 8 threads. Round 1 stopped at once on a
+buffer that the limit repair wanted on a held start net::
+
+    [ERROR RSZ-3003] insertBufferAfterDriver: Failed to insert buffer after driver for net set_read_data\[119\]
+
+A held start net keeps the start's pins and wires, which sign-off passed, so
+the limit repair now leaves held nets alone. The rounds were then run again
+from the saved routed database (``eco_pc_route.odb``) with the fixed script;
+the steps before them were not repeated, because their scripts and inputs did
+not change. From the log::
+
+    Start slack (extracted): setup 0.458 ns (slow), hold 0.077 ns (fast)
+    ECO step placement  582 new cells placed, cells_moved 0, 875 nets changed by the edit (49 s)
+    Scan chain 3 takes 63 new flops after u_seq.discarded\[18\]$_DFFE_PN0P_, 137 um of added wire
+    Scan chain 4 takes 31 new flops after u_seq.accumulate_min_excess\[6\]$_DFFE_PN0P_, 137 um of added wire
+    Scan chain 2 takes 2 new flops after u_seq.update_cycles\[11\]$_DFFE_PN0P_, 80 um of added wire
+    Clock check before routing: clk_core 2.355 to 2.643 ns over 5714 pins, 0 outside 2.3 to 2.7 ns, skew 0.288 ns
+    ECO step clock      30 flops on leaves with room, 17 leaf buffers, 1 pads (42 s)
+    ECO step route      936 nets routed again or anew; 0 DRC markers (686 s)
+    ECO check after route: setup -2.411 ns (slow), hold 0.059 ns (fast), 340 slew, 4 capacitance, 22 fanout
+    ECO round 1: 78 cells added, 0 drivers strengthened, 0 diodes, 189 nets to route, 0 DRC markers (395 s)
+    ECO check after round_1: setup -0.069 ns (slow), hold 0.059 ns (fast), 0 slew, 0 capacitance, 0 fanout
+    ECO round 2: 0 cells added, 0 drivers strengthened, 0 diodes, 67 nets to route, 0 DRC markers (380 s)
+    ECO check after round_2: setup 0.260 ns (slow), hold 0.057 ns (fast), 0 slew, 0 capacitance, 0 fanout
+    ECO result: 696 cells added (fill aside), 275 removed, 1 resized, 0 moved, 55 start cells with changed connections, 1259 nets rerouted
+
+The new flops sit on the ungated ``clk_core`` branch: 30 on existing leaves
+with room under the fanout limit and 66 behind 17 new leaf buffers, each
+driven from the parent of the nearest leaf. The 2.6 ns after the route is the
+new reset and enable nets before buffering (104 loads on the core reset's
+new branch), which round 1 buffered. The ECO took about 42 minutes against
+about 56 for the flow from synthesis to GDS and views in r12.
