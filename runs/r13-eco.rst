@@ -114,3 +114,108 @@ driven from the parent of the nearest leaf. The 2.6 ns after the route is the
 new reset and enable nets before buffering (104 loads on the core reset's
 new branch), which round 1 buffered. The ECO took about 42 minutes against
 about 56 for the flow from synthesis to GDS and views in r12.
+
+Sign-off of the ECO layout
+--------------------------
+
+``signoff run signoff/mangerite_alt_photon_count.toml --record`` (not a
+release run; about 30 minutes, the DRC with the kit's extra rules included)
+passed 29 checks and failed one::
+
+    FAIL  frozen   fail listed: 56 frozen.except names that match no change: _31774_, _31795_, ...
+    PASS  drc      3 of 3 items passed, 1745 s
+    PASS  goals    7 of 7 items passed, 0 s
+    SIGNOFF FAIL mangerite_alt_photon_count (not signed off): 29 passed; failed: frozen
+
+The except list had also named the 55 start cells that were only rewired and
+the one that was resized in place, which sign-off does not count as a change
+of placement or tree. The ECO now lists only swept cells, new flops and the
+new clock cells (389 names), and ``signoff run ... --only frozen`` on the same
+layout then passed::
+
+    PASS  frozen   6 of 6 items passed, 48 s
+    figures: cells_added=695 cells_removed=275 cells_resized=1 cells_moved=0 nets_rerouted=1538
+
+Every goal holds: 695 cells added against 1,164, 275 removed against 550, no
+start cell moved, and 1,538 nets rerouted against 2,714. The 113 cells above
+the estimate's 582 are 17 leaf buffers, 1 clock pad, 17 scan enable buffers
+and 78 repair buffers; the 181 nets above the estimate's count of routed nets
+are the scan, scan enable, clock and repair nets that the estimate left out.
+Equivalence with the patched netlist, the RTL check against the patched RTL,
+the gate-level runs on both netlists, the bench, coverage and mutants of the
+patched copy, LVS, DRC, IR drop and every timing check passed. ``rebuilt``
+compared the views that this run's folder built with those committed from
+it.
+
+Own checks on the ECO layout, all from this run's folder: ``check-clocks``
+(clk_core 2.359 to 2.650 ns, skew 0.291 ns, gate band 0.146 ns, gated share
+84.7%), ``scan-shift-sim`` (chains 2, 3 and 4 at 703, 763 and 731 flops),
+``check-floorplan`` (utilization 53.6%), ``xcheck-sim``, ``check-lef`` (the
+LEF equals release 1.1's byte for byte), ``check-liberty`` (both modes),
+``check-latency``, ``check-sdc``, ``photons-saturation`` and every self-test
+passed. ``antenna-strict`` failed::
+
+    Antenna: 8 markers on 2 gate shapes, worst ratio 200.5 (Ant.b_Metal4 at 1058.06,690.73), limit for this check 200
+
+It stands in ``signoff/pending``. The kit's own deck and sign-off's antenna
+check pass.
+
+Before and after
+----------------
+
+=========================== ============================== ==============================
+Item                        Release 1.1 (r12)              Release 1.2 ECO (r13)
+=========================== ============================== ==============================
+Setup slack, slow           +0.460 ns                      +0.260 ns (new counter's carry)
+Hold slack, fast            +0.079 ns                      +0.057 ns
+Synthesized cells           38,483                         38,857
+Placed cells                44,903                         45,323
+Cell area                   810,395 um2                    820,653 um2
+Power, typical, workload    36.3 mW                        37.1 mW
+IR drop                     0.046%                         0.05%
+clk_core insertion          2.347 to 2.631 ns              2.359 to 2.650 ns
+clk_core skew               0.284 ns                       0.291 ns
+clk_cfg insertion, skew     2.467 to 2.488 ns, 0.020 ns    2.500 to 2.523 ns, 0.023 ns
+clk_ts insertion, skew      0.603 to 0.756 ns, 0.153 ns    0.603 to 0.755 ns, 0.153 ns
+Gate band, gated share      0.146 ns, 86.2%                0.146 ns, 84.7%
+Cells added, removed        --                             695, 275 (1 resized, 0 moved)
+Nets rerouted               --                             1,538
+Run time                    56 min, synthesis to views     about 42 min ECO, 10 min views
+=========================== ============================== ==============================
+
+The r12 column is release 1.1's layout; the start of r13 was a rebuild of it,
+which read +0.458 ns and +0.077 ns. The clock figures are ``check-clocks``
+with the port driver.
+
+Worst paths through the new logic
+---------------------------------
+
+From sign-off's endpoint tables (``timing/func/CORNER/sta.tsv`` of the run),
+the three worst endpoints in the new or changed logic. Setup at the slow
+corner::
+
+    +0.260  u_ph_fifo.word_epoch/Q  -> u_seq.photon_count[30]/D
+    +0.510  s_axi_araddr[2]         -> u_axi.s_axi_rdata[10]/D
+    +0.549  u_seq.photon_count[4]/Q -> u_seq.photon_count[29]/D
+
+Hold at the fast corner (scan inputs of the new or rewired flops)::
+
+    +0.077  u_corr.code_mem_din[15]/Q -> u_seq.photons_lost/SCD
+    +0.129  u_seq.photon_held[11]/Q   -> u_seq.photon_count[11]/SCD
+    +0.136  u_seq.photons[31]/Q       -> u_seq.photons[30]/SCD
+
+The block's worst hold path (+0.057 ns, ``u_corr.access_state[0]`` to
+``u_seq.accumulate_code_sel[1]/SCD``) is a scan path between start flops.
+
+Not run
+-------
+
+- The release run: one uninterrupted ``make signoff`` on a clean checkout of
+  the release commit, with ``signoff run --release`` of both configurations.
+  Release 1.2 is therefore not signed off.
+- The repair rounds of this run were resumed from the saved routed database
+  after the RSZ-3003 fix, and the except list was filtered by hand from the
+  ECO's list with the rule that the script now applies. A run from the start
+  with the committed scripts has not been made.
+- The except list's names depend on the start: a rebuild whose placement
+  differed again would sweep fanout buffers with other names.
