@@ -45,8 +45,8 @@ The static IR drop analysis of sign-off feeds the block at exactly these
 crossings (252 points on each net), so what it measures is the
 block's own share of the drop. The drops of the block and of the chip's grid
 add, and together they must stay within the specification's 2.5% per rail.
-In run r12 the block drew 36.3 mW at the typical corner in the functional
-workload and its own drop was 0.046% per rail, which leaves 2.45% per rail for
+In run r13 the block drew 37.1 mW at the typical corner in the functional
+workload and its own drop was 0.05% per rail, which leaves 2.45% per rail for
 the chip's grid from its supply to the crossings. Other strap heights or a
 wider pitch would raise the block's share, and the analysis must then be run
 again with the new feed points.
