@@ -300,8 +300,10 @@ proc near_limit_gates {report share} {
   set stream [open $report]
   set pins {}
   set ratio ""
+  set read 0
   while {[gets $stream line] >= 0} {
     if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      incr read
       set ratio ""
     } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required] && $ratio ne ""} {
@@ -312,6 +314,11 @@ proc near_limit_gates {report share} {
     }
   }
   close $stream
+  # A report without gates is no reading: a later check_antennas without -report_file
+  # empties the file, which left every round's report of run r13 empty
+  if {!$read} {
+    utl::error FLW 75 "antenna report $report names no gate pin"
+  }
   return [dict keys $pins]
 }
 
@@ -329,13 +336,15 @@ proc rerouted_nets {} {
   return $nets
 }
 
-# The release gives a diode to every gate over 90% of the rule. Here only gates on nets
-# that the ECO routed again are read, and one diode on the pin's own net is enough.
+# The release gives a diode to every gate over 90% of the rule on its routed block, but
+# its last route can leave a few more over that share, which it only counts ("gates
+# still over 90%"). A clean rebuild of release 1.1 left hold4425/A at 196.6 of 200 there
+# (200.5 in the stricter antenna reading of run r13's ECO layout). So every gate over the
+# share whose net has no diode gets one, on start nets too; one on the pin's own net is enough.
 set antenna_share 0.9
-proc near_limit_new {name} {
+proc near_limit_gates_without_diode {name} {
   set report $::build_dir/eco_pc_${name}_antenna.rpt
   check_antennas -verbose -report_file $report
-  set rerouted [rerouted_nets]
   set pins {}
   foreach pin [near_limit_gates $report $::antenna_share] {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
@@ -343,7 +352,7 @@ proc near_limit_new {name} {
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![dict exists $rerouted [$net getName]]} continue
+    if {$net eq "NULL"} continue
     set diode 0
     foreach other [$net getITerms] {
       if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} { set diode 1 }

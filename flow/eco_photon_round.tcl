@@ -38,9 +38,10 @@ set added_diodes {}
 set setup [worst_slack max slow]
 set hold [worst_slack min fast]
 lassign [limit_violations] slew capacitance fanout
-set near_gates [near_limit_new $name]
+# The count first, since check_antennas without -report_file empties the verbose report
 set antennas [check_antennas]
-puts [format "ECO check after %s: setup %.3f ns (slow), hold %.3f ns (fast), %d slew, %d capacitance, %d fanout, %d antenna violations, %d new gates over %d%% of the antenna rule" \
+set near_gates [near_limit_gates_without_diode $name]
+puts [format "ECO check after %s: setup %.3f ns (slow), hold %.3f ns (fast), %d slew, %d capacitance, %d fanout, %d antenna violations, %d gates without a diode over %d%% of the antenna rule" \
   $name $setup $hold $slew $capacitance $fanout $antennas [llength $near_gates] [expr {round(100 * $antenna_share)}]]
 set clean [expr {$setup >= min($setup_target, $start_setup) && $hold >= min($hold_target, $start_hold) - 0.001
   && !($slew + $capacitance + $fanout + $antennas) && ![llength $near_gates]}]
