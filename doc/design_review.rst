@@ -21,7 +21,7 @@ DR-2  high     ``rst_ts_n`` alone drops the write pointer while Either reset emp
                the read side still holds the old Gray pointer,  released by its own synchronizer, and the epoch
                so a stale slot is popped. The epoch from before is forgotten.
                the front end's time restart is kept.
-DR-3  high     ``u_code`` is behind ``u_cg_corr``, whose enable A waiting code access raises the gate enable,   ``code``
+DR-3  high     ``u_code`` is behind ``u_cg_corr``, whose enable A waiting code access raises the gate enable,    ``code``
                is low between updates, so an AXI code access    and the access is made in a free cycle.
                before the first enable never completes.
 DR-4  high     P changed mid-integration makes the search use   P and the code select are latched per set at     ``reconfig``
@@ -144,7 +144,7 @@ DR-26 medium   "Nearest chain" can stitch a new ``clk_core``    New flops join t
                which mixes clocks in one chain and leaves the                                                    on the ECO layout
                shift step from a ``clk_ts`` flop about 1.5 ns
                short on hold.
-DR-27 medium   About 96 new flops on existing leaves push them  New flops join leaves with room, or one new     ``check-clocks`` and
+DR-27 medium   About 96 new flops on existing leaves push them  New flops join leaves with room, or one new      ``check-clocks`` and
                past the fanout limit of 8 and load leaves that  leaf buffer per group of up to eight, driven     sign-off's electrical and
                cannot be padded again. The latest sink has      from the parent of the nearest leaf of the same  frozen checks on the ECO
                0.069 ns left under 2.7 ns.                      branch and padded to its arrival. Insertion      layout
@@ -162,3 +162,21 @@ update returns the old or the new value across the timed 1:2 boundary, the
 gated share stays at 84.7% or more even with every new flop ungated, a 32-bit
 counter step fits in 8.70 ns, and the LEF can stay the same with pins and
 outline kept.
+
+Found in the ECO runs
+---------------------
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-29 medium   Release 1.1's ECO stage gives a diode to every   The ECO gives a diode to every gate over 90% of  The stricter antenna
+               gate over 90% of the antenna rule before its     the rule whose net has none, start nets          reading on the ECO layout
+               last route, and after it only counts those that  included, and a verbose antenna report that      (run records r14 and the
+               are left. A rebuild of release 1.1 left          names no gate stops the round. A later count     release run)
+               ``hold4425/A`` at 196.6 of 200 there, 200.5 in   without a report file had emptied every round's
+               the stricter reading, on a start net that the    report of run r13 after it was read.
+               ECO did not touch, so the ECO's own rule (gates
+               on rerouted nets only) left it. Release 1.1's
+               scripts stay unchanged, so a rebuild of release
+               1.1 keeps the reading.
+===== ======== ================================================ ================================================ ===========================

@@ -242,33 +242,33 @@ cycle t + 2.
 
 ``mng_corr`` (clock from ``u_cg_corr``):
 
-================== ===== ==================================================================
-Signal             Dir   Meaning
-================== ===== ==================================================================
-start              in    One-cycle pulse from ``mng_seq``: begin a search
-period[11:0]       in    P of the searched set, valid at start
-window_start[10:0] in    h0, already below P, valid at start
-code_sel[1:0]      in    Code of the searched set, valid at start
-hist_rd_en         out   Read all four banks of the searched set on port B
-hist_rd_addr[4][9] out   Word address for each bank
-hist_rd_data[4][16] in   Bank read registers, latency 2
-hist_clr_en[4]     out   Write zero on port A of each bank of the searched set
-hist_clr_addr[4][9] out  Word address of the clear
-code_req           in    Level from ``mng_axi`` (clk_cfg): a code access is waiting
-code_we            in    The access is a write
-code_addr[8:0]     in    Code word
-code_wdata[15:0]   in    Write data
-code_wmask[1:0]    in    Byte enables of the write
-code_ack           out   Level: the access has been made. Raised after code_req, held
-                         until code_req falls, then dropped
-code_rdata[15:0]   out   Read data, valid while code_ack is high
-res_valid          out   A result is on res_index and res_value
-res_index[7:0]     out   Hypothesis m, 0 to 255, in ascending order, 256 per search
-res_value[27:0]    out   C(m)
-cleared            out   One-cycle pulse: the last clear write of the search is on the
-                         clear outputs
-busy               out   From start until cleared and the last result are out
-================== ===== ==================================================================
+==================== ===== ==================================================================
+Signal               Dir   Meaning
+==================== ===== ==================================================================
+start                in    One-cycle pulse from ``mng_seq``: begin a search
+period[11:0]         in    P of the searched set, valid at start
+window_start[10:0]   in    h0, already below P, valid at start
+code_sel[1:0]        in    Code of the searched set, valid at start
+hist_rd_en           out   Read all four banks of the searched set on port B
+hist_rd_addr[4][9]   out   Word address for each bank
+hist_rd_data[4][16]  in    Bank read registers, latency 2
+hist_clr_en[4]       out   Write zero on port A of each bank of the searched set
+hist_clr_addr[4][9]  out   Word address of the clear
+code_req             in    Level from ``mng_axi`` (clk_cfg): a code access is waiting
+code_we              in    The access is a write
+code_addr[8:0]       in    Code word
+code_wdata[15:0]     in    Write data
+code_wmask[1:0]      in    Byte enables of the write
+code_ack             out   Level: the access has been made. Raised after code_req, held
+                           until code_req falls, then dropped
+code_rdata[15:0]     out   Read data, valid while code_ack is high
+res_valid            out   A result is on res_index and res_value
+res_index[7:0]       out   Hypothesis m, 0 to 255, in ascending order, 256 per search
+res_value[27:0]      out   C(m)
+cleared              out   One-cycle pulse: the last clear write of the search is on the
+                           clear outputs
+busy                 out   From start until cleared and the last result are out
+==================== ===== ==================================================================
 
 ``mng_corr`` owns the port of ``u_code`` through ``code_men``, ``code_wen``,
 ``code_ren``, ``code_mem_addr[8:0]``, ``code_mem_din[15:0]`` and

@@ -36,19 +36,19 @@ frozen, levels, faults, record``. CI (``.ci/run`` on a clean clone of commit
 Before and after
 ----------------
 
-================================= ============================== ==============================
-Item                              Release 1.0 (r09, r10)         Release 1.1 (r12)
-================================= ============================== ==============================
-Flow against sign-off, 100 worst  up to 390 ps setup, 72 ps hold within 49 ps, port paths only
-Liberty ``clk_core`` min path     2.278 ns, trunk figure 2.352   2.298 ns, trunk figure 2.298
-Stricter antenna reading          200.1 on 2 gates (limit 220)   no marker (limit 200)
-README picture                    layout with hatching           floorplan by unit
-Hand-off SDC                      850 KB, expanded cell lists    104 lines a mode and corner
-SDC against constraints           not checked                    same 13,790 endpoints, within 0.05 ps
-Kit's extra DRC rules             not run in the release         0 markers (35 minutes)
-Fill and density                  not stated                     chip fills; block densities given
-``rec_ready`` to ``u_rec.dropped``+0.527 ns, 0.926 ns stage      +1.523 ns, 0.276 ns stage
-================================= ============================== ==============================
+=================================== ============================== ==============================
+Item                                Release 1.0 (r09, r10)         Release 1.1 (r12)
+=================================== ============================== ==============================
+Flow against sign-off, 100 worst    up to 390 ps setup, 72 ps hold within 49 ps, port paths only
+Liberty ``clk_core`` min path       2.278 ns, trunk figure 2.352   2.298 ns, trunk figure 2.298
+Stricter antenna reading            200.1 on 2 gates (limit 220)   no marker (limit 200)
+README picture                      layout with hatching           floorplan by unit
+Hand-off SDC                        850 KB, expanded cell lists    104 lines a mode and corner
+SDC against constraints             not checked                    same 13,790 endpoints, within 0.05 ps
+Kit's extra DRC rules               not run in the release         0 markers (35 minutes)
+Fill and density                    not stated                     chip fills; block densities given
+``rec_ready`` to ``u_rec.dropped``  +0.527 ns, 0.926 ns stage      +1.523 ns, 0.276 ns stage
+=================================== ============================== ==============================
 
 1. The flow read the kit's own cell Liberty (revision 0.1.4) and sign-off the
    flow platform's copy (0.1.3), with less input capacitance. Run r11 has the
