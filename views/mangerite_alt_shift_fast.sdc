@@ -34,23 +34,23 @@ set_timing_derate -late 1.05 -net_delay
 # and its late arrival for -max, derates included. Each input budget below adds that arrival at this
 # corner and each output budget subtracts it (ns):
 #   clock        mean   early    late  register
-#   clk_core   1.0586  1.0056  1.1115  u_hist_set0.read_data[56]$_DFF_P_/CLK
-#   clk_cfg    1.0611  1.0079  1.1140  u_axi.period[6]$_DFFE_PN0P_/CLK
+#   clk_core   1.0589  1.0060  1.1119  u_seq.search_period[2]$_DFFE_PP_/CLK
+#   clk_cfg    1.0608  1.0078  1.1139  u_axi.int_epochs[10]$_DFFE_PN0P_/CLK
 #   clk_ts     0.2987  0.2838  0.3137  u_ph_fifo.u_sync_read_gray.stage1[2]$_DFF_PN0_/CLK
 
 # East record port
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.1115 [get_ports rec_ready]
-set_input_delay -clock clk_core -min 1.0056 [get_ports rec_ready]
-set_output_delay -clock clk_core -max 8.8885 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock clk_core -min -1.0056 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock clk_core -max 11.1119 [get_ports rec_ready]
+set_input_delay -clock clk_core -min 1.0060 [get_ports rec_ready]
+set_output_delay -clock clk_core -max 8.8881 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock clk_core -min -1.0060 [get_ports {rec_data[*] rec_valid}]
 
 # North AXI4-Lite port
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_cfg -max 11.1140 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_cfg -min 1.0079 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_cfg -max 8.8860 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_cfg -min -1.0079 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_input_delay -clock clk_cfg -max 11.1139 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_input_delay -clock clk_cfg -min 1.0078 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_output_delay -clock clk_cfg -max 8.8861 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_output_delay -clock clk_cfg -min -1.0078 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # West photon port
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0
@@ -61,14 +61,14 @@ set_input_delay -clock clk_ts -min 0.2838 [get_ports {ph_epoch ph_time[*] ph_val
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.1115 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 1.0056 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 8.8885 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.0056 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_cfg -max 11.1140 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_cfg -min 1.0079 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_cfg -max 8.8860 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_cfg -min -1.0079 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_core -max 11.1119 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 1.0060 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 8.8881 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.0060 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 11.1139 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_cfg -min 1.0078 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_cfg -max 8.8861 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_cfg -min -1.0078 [get_ports {scan_out[8]}]
 set_input_delay -clock clk_ts -max 10.3137 [get_ports {scan_in[9]}]
 set_input_delay -clock clk_ts -min 0.2838 [get_ports {scan_in[9]}]
 set_output_delay -clock clk_ts -max 9.6863 [get_ports {scan_out[9]}]
