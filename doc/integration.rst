@@ -7,7 +7,7 @@ its beam's timestamp front end (west) and the science formatter (east). These
 notes give the chip team what it needs to place, feed, clock and test the
 block. Every figure names the run whose layout it comes from. Release 1.2
 adds the ``PHOTONS`` register as an ECO on release 1.1's routed layout, and
-the ECO layout of run r13 is the one handed over. Its pins, outline, supply
+the ECO layout of release run r15 is the one handed over. Its pins, outline, supply
 straps and LEF are those of release 1.1.
 
 Pins
@@ -45,8 +45,8 @@ The static IR drop analysis of sign-off feeds the block at exactly these
 crossings (252 points on each net), so what it measures is the
 block's own share of the drop. The drops of the block and of the chip's grid
 add, and together they must stay within the specification's 2.5% per rail.
-In run r13 the block drew 37.1 mW at the typical corner in the functional
-workload and its own drop was 0.05% per rail, which leaves 2.45% per rail for
+In run r15 the block drew 37.1 mW at the typical corner in the functional
+workload and its own drop was 0.046% per rail, which leaves 2.45% per rail for
 the chip's grid from its supply to the crossings. Other strap heights or a
 wider pitch would raise the block's share, and the analysis must then be run
 again with the new feed points.
@@ -128,10 +128,10 @@ late and early, to the table within 1 ps, which is the table's rounding.
 
 ``make check-clocks`` judges the specification's insertion window with the
 SDC's sg13g2_buf_4 driving each clock port, as sign-off times the block, so
-it reads the driver's own delay on top of the table. On the layout of run r13
-at the slow corner this is 0.049 ns for ``clk_core``, 0.051 ns for
+it reads the driver's own delay on top of the table. On the layout of run r15
+at the slow corner this is 0.050 ns for ``clk_core``, 0.051 ns for
 ``clk_cfg`` and 0.085 ns for ``clk_ts``. The earliest ``clk_core`` flop is at
-2.310 ns in the table and at 2.359 ns in ``make check-clocks``, and the
+2.310 ns in the table and at 2.360 ns in ``make check-clocks``, and the
 specification's 2.3 ns applies to the second, with the driver. The offset is nearly the same at every sink of a
 clock, so the skew is unchanged to 1 ps. In the block's own constraints the
 port budgets count from the clock edge at one of our registers, so they are
@@ -165,7 +165,7 @@ Ports                            Clock     Input (ns)     Output (ns)    Counted
 ``scan_in``, ``scan_out`` 9      clk_ts    0 to 5.00      0 to 5.00      the mean ``clk_ts`` arrival
 ================================ ========= ============== ============== ======================================
 
-For example, at the slow corner of run r13 a ``clk_core`` edge reaches our
+For example, at the slow corner of run r15 a ``clk_core`` edge reaches our
 flops at 2.538 ns on average after the edge at the driver's input, and the formatter's registers must be clocked at
 that time too. ``rec_data`` must then reach our pin within 8.70 - 3.9 - 0.261
 = 4.54 ns of that edge, and the path on to the formatter's register has the
@@ -207,7 +207,7 @@ The block has ten scan chains of the kit's scan flops, stitched by placement.
 Each chain runs on one clock:
 
 ===== ========= ============================
-Chain Clock     Flops (run r13)
+Chain Clock     Flops (run r15)
 ===== ========= ============================
 0     clk_core  706
 1     clk_core  700

@@ -24,6 +24,8 @@ r10    dba0fe8      release, clean clone  +0.526    0         +0.086    0       
 r11    6b3dd7f      GDS, sign-off 1 fail  +0.460    0         +0.081    0        0        810,190
 r12    4ffc436      release, clean clone  +0.460    0         +0.079    0        0        810,395
 r13    b2524b0      ECO on a rebuild, GDS +0.260    0         +0.057    0        0        820,653
+r14    2a7cbe2      ECO trial, GDS        +0.256    0         +0.057    0        0        not run; ECO's own slack
+r15    a2ce80c      release, clean clone  +0.256    0         +0.057    0        0        820,657
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -38,4 +40,6 @@ inputs) and ``r10-release.rst`` (release 1.0 from a clean checkout),
 ``r11-engines.rst`` (the flow's timing against sign-off's, and the fixes
 for the release 1.0 review) and ``r12-release.rst`` (release 1.1 from a
 clean checkout) and ``r13-eco.rst`` (the ``PHOTONS`` ECO of release 1.2 on a
-clean rebuild of release 1.1).
+clean rebuild of release 1.1), ``r14-antenna.rst`` (the ECO's diodes on start
+nets, a trial on the same start) and ``r15-release.rst`` (release 1.2 from a
+clean checkout).

@@ -1,5 +1,5 @@
 Run r14: the ECO's diode rule on start nets
-==========================================
+===========================================
 
 Run r13's ECO layout read 200.5 against 200 in the stricter antenna reading
 (``make antenna-strict``), on two gate shapes of one cell at (1058.06,
