@@ -185,9 +185,13 @@ in r13.
 Not run
 -------
 
-- ``make signoff-record`` was not run, so ``runs/signoff.csv`` still holds
-  r13's figures for the ECO configuration and the rebuild's for release 1.1;
-  ``record`` found this run's figures within 2% of them.
+- ``make signoff-record`` was not run. After the release run, ``signoff run
+  signoff/mangerite_alt_photon_count.toml --record`` ran by itself in the
+  same clone on the same ECO layout (``SIGNOFF PASS mangerite_alt_photon_count:
+  30 passed; not applicable: lock, levels, faults, record``, the DRC with the
+  kit's extra rules in 1,742 s) and renewed the ECO's rows of
+  ``runs/signoff.csv``. Release 1.1's rows were not renewed; they are from
+  the same rebuild (r13's record run).
 - Whether load on the machine decides which placement comes out was not
   tested beyond the two quiet reruns of attempt 2's placement.
 - The own checks ran once on each layout, in this run. Release 1.1's rebuild

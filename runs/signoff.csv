@@ -23,17 +23,17 @@ mangerite_alt_photon_count,bench_period_bins,2048
 mangerite_alt_photon_count,bench_update_cycles,5700
 mangerite_alt_photon_count,bench_update_cycles_p2047,5706
 mangerite_alt_photon_count,bench_update_passes,11
-mangerite_alt_photon_count,cell_area_um2,820653
+mangerite_alt_photon_count,cell_area_um2,820657
 mangerite_alt_photon_count,core_area_um2,2.93437e+06
 mangerite_alt_photon_count,die_area_um2,3.01061e+06
 mangerite_alt_photon_count,excepted_endpoints,2018
 mangerite_alt_photon_count,exceptions,10
-mangerite_alt_photon_count,hold_slack_ns,0.057096
+mangerite_alt_photon_count,hold_slack_ns,0.057331
 mangerite_alt_photon_count,max_delays_ns,58.7
 mangerite_alt_photon_count,period_ns,8.7
-mangerite_alt_photon_count,power_mw,37.1031
-mangerite_alt_photon_count,setup_slack_ns,0.260083
+mangerite_alt_photon_count,power_mw,37.1037
+mangerite_alt_photon_count,setup_slack_ns,0.255893
 mangerite_alt_photon_count,synth_cells,38857
 mangerite_alt_photon_count,timed_endpoints,28156
 mangerite_alt_photon_count,update_overhead_cycles,68
-mangerite_alt_photon_count,wire_length_um,2.49906e+06
+mangerite_alt_photon_count,wire_length_um,2.49901e+06
