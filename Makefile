@@ -16,8 +16,6 @@ YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 KLAYOUT := klayout -zz
 B := $(BUILD_DIR)
-# Release 1.2: the PHOTONS register as an ECO on release 1.1's routed database
-ECO_B := build/$(DESIGN)_photon_count
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
@@ -50,9 +48,6 @@ $(B)/synth.v: $(B)/synth.stamp
 	$(YOSYS) -c flow/synth.tcl > $(B)/synth.log 2>&1 || { tail -30 $(B)/synth.log; exit 1; }
 	@cat $(B)/synth_cells.txt
 
-# Release 1.1's stages, from the floorplan to the final database. The ECO's build folder
-# has its own stages instead (flow/photon_count_stages.mk), from release 1.1's database.
-ifneq ($(B),$(ECO_B))
 $(B)/floorplan.stamp: STAGE_INPUTS = $(B)/synth.v flow/floorplan.tcl $(COMMON)
 $(B)/floorplan.stamp: $(B)/synth.v
 $(B)/pdn.stamp: STAGE_INPUTS = $(B)/floorplan.odb flow/pdn.tcl $(COMMON)
@@ -106,9 +101,6 @@ $(B)/final.odb: $(B)/finish.stamp
 
 $(B)/final.def: $(B)/final.odb
 $(B)/final.v: $(B)/final.odb
-else
-include flow/photon_count_stages.mk
-endif
 
 # GDS: the DEF with the kit's cell and SRAM layouts merged in, read through a copy of the
 # platform's layer technology that names our LEF files
@@ -139,7 +131,6 @@ $(B)/final.png: $(B)/final.def flow/layout_image.py
 # unconstrained endpoint, an illegal macro or an unconnected supply pin
 ci-flow: place
 
-# The release's stages check the placed database; the ECO checks its final one
 FLOORPLAN_LAYOUT ?= $(B)/placed.odb
 FLOORPLAN_DEF ?= $(B)/placed.def
 
@@ -161,7 +152,7 @@ ci:
 	signoff run $(CONFIG) --early $(B)/placed.odb
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
-	$(MAKE) photon-count-ci
+	$(MAKE) photons-saturation photons-saturation-selftest
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
@@ -176,40 +167,30 @@ SOURCES := signoff/$(DESIGN).sources.toml
 supply-sources: $(B)/final.odb
 	LAYOUT=$(B)/final.odb SOURCES=$(SOURCES) $(OPENROAD) flow/supply_sources.tcl
 
-# Release 1.1's layout is checked while the ECO of release 1.2 is built beside it (at 8
-# threads), then the ECO layout is checked. A release run of over 10,000 cells leaves the
-# kit's extra DRC rules out, so a run of drc alone, without --release, reads them on the
-# ECO layout beside its release run. Every step runs, and the target fails if any failed.
-ECO_THREADS := 8
-ECO_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest
-EXTRA_DRC_OUT := build/signoff/$(DESIGN)_photon_count_extra_drc
+# A release run of over 10,000 cells leaves the kit's extra DRC rules out, so a run of drc
+# alone, without --release, reads them beside the release run. Every step runs, and the
+# target fails if any of them failed.
+EXTRA_DRC_OUT := build/signoff/$(DESIGN)_extra_drc
+SIGNOFF_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest
 
-signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views | $(ECO_B)
+signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
 	@status=0; \
-	{ $(MAKE) eco-photon-count NUM_THREADS=$(ECO_THREADS) && $(ECO_MAKE) views NUM_THREADS=$(ECO_THREADS); } > $(ECO_B)/build.log 2>&1 & eco=$$!; \
+	signoff run $(CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(B)/extra_drc.log 2>&1 & extra_drc=$$!; \
 	signoff run $(CONFIG) --release || status=1; \
 	$(MAKE) engine-compare || status=1; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check LAYOUT=$(B)/final.odb || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	wait $$eco || { echo "ECO build: FAIL"; tail -30 $(ECO_B)/build.log; status=1; }; \
-	signoff run $(ECO_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(ECO_B)/extra_drc.log 2>&1 & extra_drc=$$!; \
-	signoff run $(ECO_CONFIG) --release || status=1; \
-	for check in $(ECO_CHECKS); do \
-	  $(ECO_MAKE) $$check LAYOUT=$(ECO_B)/final.odb || { echo "$$check (ECO layout): FAIL"; status=1; }; \
-	done; \
 	wait $$extra_drc || { echo "drc with the kit's extra rules: FAIL"; status=1; }; \
-	tail -4 $(ECO_B)/extra_drc.log; \
+	tail -4 $(B)/extra_drc.log; \
 	exit $$status
 
 # runs/signoff.csv from a run of its own, since a release run only compares with it
 .PHONY: signoff-record
-signoff-record: $(B)/final.gds $(B)/final.v supply-sources congestion-map views eco-photon-count
-	+$(ECO_MAKE) views
+signoff-record: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
 	signoff run $(CONFIG) --record --out build/signoff/$(DESIGN)_record
-	signoff run $(ECO_CONFIG) --record --out build/signoff/$(DESIGN)_photon_count_record
 
-# The flow's timing of the ECO's result against sign-off's, over the worst endpoints
+# The flow's timing against sign-off's, over the worst endpoints
 .PHONY: engine-compare
 engine-compare:
 	python3 flow/engine_compare.py $(B) build/signoff/$(DESIGN)/timing/func 100
@@ -289,9 +270,22 @@ xcheck-sim-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	done < tests/cases/xcheck_rec_valid_no_reset.expected
 	@echo "xcheck-sim-selftest: the missing reset was caught"
 
+# PHOTONS saturation, from a count preloaded in simulation
+.PHONY: photons-saturation photons-saturation-selftest
+photons-saturation: $(DESIGN_JSON) $(RTL_FILES) | $(B)
+	tests/photons_saturation.sh . $(B)/photons
+
+# The bench must fail on a copy whose count wraps instead of saturating
+photons-saturation-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
+	rm -rf $(B)/photons_no_saturation && mkdir -p $(B)/photons_no_saturation
+	cp -r rtl tb $(B)/photons_no_saturation/
+	patch -s -p1 -d $(B)/photons_no_saturation < tests/cases/photons_no_saturation.patch
+	! tests/photons_saturation.sh $(B)/photons_no_saturation $(B)/photons_no_saturation/work > $(B)/photons_no_saturation.log 2>&1
+	@while read -r pattern; do \
+	  grep -Eq "$$pattern" $(B)/photons_no_saturation.log || { echo "photons-saturation-selftest: no line matches '$$pattern'"; cat $(B)/photons_no_saturation.log; exit 1; }; \
+	done < tests/cases/photons_no_saturation.expected
+	@echo "photons-saturation-selftest: the wrapping count was caught"
+
 # Congestion map of the global route, trunk figures, pin map, hand-off views and the
 # floorplan picture
 include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk
-ifneq ($(B),$(ECO_B))
-include flow/photon_count.mk
-endif

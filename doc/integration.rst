@@ -245,11 +245,9 @@ read back over AXI.
 Views
 -----
 
-``make views BUILD_DIR=build/mangerite_alt_photon_count`` builds the hand-off
-views from the ECO layout into ``build/mangerite_alt_photon_count/views/``.
-It reads the layout as it stands, so ``make eco-photon-count`` must have
-built it first (``make views`` alone does the same for release 1.1's
-layout):
+``make views`` builds the hand-off views from the final layout into
+``build/mangerite_alt/views/``. The committed ones in ``views/`` are release
+1.2's, from the ECO layout of its commit a2ce80c:
 
 ======================= ==================================================
 View                    Variants

@@ -518,12 +518,10 @@ top balances its neighbours to that mean.
 Status
 ------
 
-The RTL is frozen at commit 0c6641b, which deepened the realigner's queues,
-and ``rtl/`` has not changed since. Release 1.2 changes the RTL, the model and
-the bench only through ``eco/photon_count.patch``, which make applies to a
-copy under ``build/mangerite_alt_photon_count/src``, and its layout is an ECO
-on release 1.1's routed database. Release 1.2 is commit a2ce80c, signed off by
-its release run r15. A later RTL change needs a reason
-from a report, a review row or a failing test. Release 1.1 is commit 4ffc436,
-signed off by its release run r12. Release 1.0 (commit dba0fe8, run r10) came
-before it.
+Release 1.2 is commit a2ce80c, signed off by its release run r15. It added
+``PHOTONS`` as an ECO on release 1.1's routed database. Its change of the RTL,
+model and bench is now merged into ``rtl/``, ``model/`` and ``tb/``, and the
+RTL freeze of commit 0c6641b is lifted for the power recovery of release 1.3
+only. Every RTL change until that release names its reason, and the RTL is
+frozen again at the release commit. Release 1.1 is commit 4ffc436, signed off
+by its release run r12. Release 1.0 (commit dba0fe8, run r10) came before it.

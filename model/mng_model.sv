@@ -7,6 +7,7 @@ package mng_model;
   localparam int CodeWords = 512;
   localparam int CountMax = 65535;
   localparam int FieldMax = (1 << 23) - 1;
+  localparam longint unsigned PhotonMax = 64'hFFFF_FFFF;
 
   typedef int unsigned histogram_t[MaxPeriod];
   typedef logic [15:0] code_memory_t[CodeWords];
@@ -165,6 +166,12 @@ package mng_model;
     int unsigned relative;
     relative = (photon_time - epoch_time) & 24'hFFFFFF;
     return relative % period;
+  endfunction
+
+  // Photons folded into one set, as PHOTONS reports them
+  function automatic longint unsigned count_photons(input longint unsigned count,
+                                                    input longint unsigned added);
+    return (count + added > PhotonMax) ? PhotonMax : count + added;
   endfunction
 
 endpackage

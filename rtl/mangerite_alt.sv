@@ -387,6 +387,7 @@ module mangerite_alt #(
   logic [15:0] update_cycles;
   logic [31:0] discarded;
   logic [15:0] records_lost;
+  logic [31:0] photons;
 
   mng_seq u_seq (
     .clk                  (clk_core),
@@ -439,6 +440,7 @@ module mangerite_alt #(
     .status               (status),
     .update_cycles        (update_cycles),
     .discarded            (discarded),
+    .photons              (photons),
     .fold_clock_en        (fold_clock_en),
     .hist_clock_en        (hist_clock_en),
     .corr_clock_en        (corr_clock_en),
@@ -567,6 +569,7 @@ module mangerite_alt #(
     .update_cycles (update_cycles),
     .discarded     (discarded),
     .records_lost  (records_lost),
+    .photons       (photons),
     .code_req      (code_req),
     .code_we       (code_we),
     .code_addr     (code_addr),

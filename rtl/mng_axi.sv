@@ -46,6 +46,7 @@ module mng_axi #(
   input  logic [15:0] update_cycles,
   input  logic [31:0] discarded,
   input  logic [15:0] records_lost,
+  input  logic [31:0] photons,
 
   // Code memory access
   output logic        code_req,
@@ -76,6 +77,7 @@ module mng_axi #(
   localparam logic [9:0] UPDATE_CYCLES = 10'h011;
   localparam logic [9:0] DISCARDED = 10'h012;
   localparam logic [9:0] RECORDS_LOST = 10'h013;
+  localparam logic [9:0] PHOTONS = 10'h014;
 
   function automatic logic [31:0] merge(
     input logic [31:0] old_value,
@@ -88,7 +90,7 @@ module mng_axi #(
   endfunction
 
   function automatic logic core_resource(input logic [9:0] word);
-    core_resource = word[9] || (word == STATUS) || (word == UPDATE_CYCLES) || (word == DISCARDED) || (word == RECORDS_LOST);
+    core_resource = word[9] || (word == STATUS) || (word == UPDATE_CYCLES) || (word == DISCARDED) || (word == RECORDS_LOST) || (word == PHOTONS);
   endfunction
 
   // Core reset seen on this clock
@@ -219,6 +221,7 @@ module mng_axi #(
       UPDATE_CYCLES: register_value = {16'd0, update_cycles};
       DISCARDED: register_value = discarded;
       RECORDS_LOST: register_value = {16'd0, records_lost};
+      PHOTONS: register_value = photons;
       default: register_value = 32'd0;
     endcase
   end

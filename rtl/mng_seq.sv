@@ -72,6 +72,7 @@ module mng_seq (
   output logic [31:0]       status,
   output logic [15:0]       update_cycles,
   output logic [31:0]       discarded,
+  output logic [31:0]       photons,
 
   // Gate enables
   output logic              fold_clock_en,
@@ -139,6 +140,8 @@ module mng_seq (
   logic          photons_lost;
   logic [15:0]   update_count;
   logic          update_counting;
+  logic [31:0]   photon_count;
+  logic [31:0]   photon_held;
 
   // Mode: off, waiting for a search to finish, clearing, running
   always_comb begin
@@ -427,6 +430,30 @@ module mng_seq (
       end
       if (rec_push) begin
         update_cycles <= update_count;
+      end
+    end
+  end
+
+  // Photons folded into the accumulating set, held at the swap for its record
+  //
+  // A set starts only at a marker, and a marker is never a photon, so the restart
+  // and an increment cannot fall in one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      photon_count <= '0;
+      photon_held <= '0;
+      photons <= '0;
+    end else begin
+      if (first_marker || swap) begin
+        photon_count <= '0;
+      end else if (photon && photon_accept && !(&photon_count)) begin
+        photon_count <= photon_count + 32'd1;
+      end
+      if (swap) begin
+        photon_held <= photon_count;
+      end
+      if (rec_push) begin
+        photons <= photon_held;
       end
     end
   end

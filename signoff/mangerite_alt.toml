@@ -88,5 +88,19 @@ reason = "in scan shift test_mode bypasses the reset synchronizers, and the test
 [power]
 mode = "func"
 
-# The committed hand-off views are those of the release 1.2 ECO layout, so the ECO's
-# configuration (mangerite_alt_photon_count.toml) compares them with a rebuild
+# The update must not move by a cycle against release 1.2 (5,700 cycles at P = 2,048 and
+# 5,706 at P = 2,047 in its bench)
+[[goal]]
+figure = "bench_update_cycles"
+min = 5700
+max = 5700
+
+[[goal]]
+figure = "bench_update_cycles_p2047"
+min = 5706
+max = 5706
+
+# Release 1.3 draws at least 10% less than release 1.2 on the same workload (37.10 mW, run r15)
+[[goal]]
+figure = "power_mw"
+max = 33.4
