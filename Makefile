@@ -270,6 +270,11 @@ xcheck-sim-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	done < tests/cases/xcheck_rec_valid_no_reset.expected
 	@echo "xcheck-sim-selftest: the missing reset was caught"
 
+# Power by class, by unit and cell group, and SRAM accesses, from sign-off's reports
+.PHONY: power-breakdown
+power-breakdown: $(B)/unit_map.csv
+	python3 flow/power_breakdown.py build/signoff/$(DESIGN) $(B)/unit_map.csv
+
 # PHOTONS saturation, from a count preloaded in simulation
 .PHONY: photons-saturation photons-saturation-selftest
 photons-saturation: $(DESIGN_JSON) $(RTL_FILES) | $(B)
