@@ -26,7 +26,7 @@ r12    4ffc436      release, clean clone  +0.460    0         +0.079    0       
 r13    b2524b0      ECO on a rebuild, GDS +0.260    0         +0.057    0        0        820,653
 r14    2a7cbe2      ECO trial, GDS        +0.256    0         +0.057    0        0        not run; ECO's own slack
 r15    a2ce80c      release, clean clone  +0.256    0         +0.057    0        0        820,657
-r16    a2ce80c      power breakdown of r15 --        --        --        --       --       --
+r16    a2ce80c      power breakdown       --        --        --        --       --       --
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
