@@ -42,8 +42,10 @@ proc near_limit_gates {report share} {
   set stream [open $report]
   set pins {}
   set ratio ""
+  set read 0
   while {[gets $stream line] >= 0} {
     if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      incr read
       set ratio ""
     } elseif {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
     } elseif {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required] && $ratio ne ""} {
@@ -54,6 +56,11 @@ proc near_limit_gates {report share} {
     }
   }
   close $stream
+  # A report without gates is no reading: a check_antennas without -report_file
+  # empties the last report file
+  if {!$read} {
+    utl::error FLW 75 "antenna report $report names no gate pin"
+  }
   return [dict keys $pins]
 }
 set antenna_share 0.9
@@ -251,6 +258,68 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_antennas -iterations 3 -ratio_margin 30
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -verbose -report_file $build_dir/eco_antenna.rpt
-puts "ECO antenna: [llength [near_limit_gates $build_dir/eco_antenna.rpt $antenna_share]] gates still over [expr {round($antenna_share * 100)}]% of the rule"
+
+# The last route can leave a gate over the share that had no diode before it: a clean
+# rebuild of release 1.1 left hold4425/A at 196.6 of 200 here, which read 200.5 in the
+# stricter antenna reading. Each such gate gets a diode beside its pin and its net is
+# routed again, until none is left.
+proc gates_without_diode {pins} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach name $pins {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 53 "antenna report names $name, which is not a connected pin"
+    }
+    set diode 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} { set diode 1 }
+    }
+    if {!$diode} { lappend found $iterm }
+  }
+  return $found
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  check_antennas -verbose -report_file $build_dir/eco_antenna.rpt
+  set bare [gates_without_diode [near_limit_gates $build_dir/eco_antenna.rpt $antenna_share]]
+  puts "ECO antenna: [llength $bare] gates over [expr {round($antenna_share * 100)}]% of the rule without a diode after route $round"
+  if {![llength $bare]} break
+  if {$round == 3} {
+    utl::error FLW 76 "gates over [expr {round($antenna_share * 100)}]% of the antenna rule without a diode after three routes"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  foreach iterm $bare {
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master gate_antenna_$gate_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x [lindex [[$iterm getInst] getLocation] 1]
+    $diode setPlacementStatus PLACED
+    incr gate_diodes
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "ECO antenna: diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [check_antennas]
+  if {$violations} {
+    repair_antennas -iterations 3 -ratio_margin 30
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+}
 write_checkpoint eco
