@@ -395,6 +395,45 @@ buffer each, which keeps all its loads at one depth.
 ``clk_ts`` stays short (about 0.8 ns), because the photon budget is against
 its pin.
 
+Clock gating and power
+----------------------
+
+Release 1.3 adds local clock gates to registers that hold in most cycles. The
+kit's gate (sg13g2_slgcp_1, drive 1) takes about 0.36 ns into eight flops at
+the slow corner, where a leaf buffer takes about 0.18 ns, so a new gate level
+must fit in the arrival budget of its branch before it is added. The budgets
+below come from the routed block on which release 1.2's ECO was built in run
+r15 (the clock ECO stage's last measure, slow corner at maximum RC). A
+branch's flops must stay within 2.3 to 2.7 ns (``clk_ts`` at most 2.7 ns and
+within 0.6 ns of each other).
+
+=============== ============= ============== ============== =====================================
+Branch          Gate or tap   Flops (ns)     Padding from   Budget for a new gate
+                pin (ns)                     cts (ns)
+=============== ============= ============== ============== =====================================
+u_cg_corr       0.605         2.349 to 2.551 0.60 below     A leaf gate only in place of a leaf
+                                                            buffer, one gate for at most eight
+                                                            flops (+0.18 ns on its flops), and
+                                                            only where the flops before it
+                                                            arrive by 2.34 ns
+u_cg_fold,      0.73 to 0.75  2.36 to 2.62   0.81 to 0.85   none added
+hist, sf                                     below
+clk_core_west   2.050         2.496 to 2.509 1.47 above     A gate whose branch leaves the tap
+clk_core_middle 1.620         2.338 to 2.600 1.03 above     chain ahead of the tap's padding
+clk_core_east   1.849         2.427 to 2.599 0.96 above     has the padding's delay for its gate
+                                                            and local tree, and is padded to
+                                                            the same 2.5 ns
+clk_cfg_tap     1.811         2.471 to 2.490 1.82 above     as for the ``clk_core`` taps
+clk_ts          port          0.603 to 0.755 none           Gated words at most 0.6 ns after the
+                                                            earliest ``clk_ts`` flop
+=============== ============= ============== ============== =====================================
+
+Every local gate has its test pin on ``scan_en``, so it is open in shift, and
+its enable is timed by the clock gating check at the gate in both modes and at
+every corner. Each enable is forced high while its domain's synchronized reset
+is asserted, as the regional enables are, so that every flop behind a gate is
+clocked in reset from any power-up state.
+
 Resets and test
 ---------------
 
