@@ -153,6 +153,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
 	$(MAKE) photons-saturation photons-saturation-selftest
+	$(MAKE) trace-compare trace-compare-selftest
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
@@ -171,7 +172,7 @@ supply-sources: $(B)/final.odb
 # alone, without --release, reads them beside the release run. Every step runs, and the
 # target fails if any of them failed.
 EXTRA_DRC_OUT := build/signoff/$(DESIGN)_extra_drc
-SIGNOFF_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest
+SIGNOFF_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest trace-compare trace-compare-selftest
 
 signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
 	@status=0; \
@@ -293,4 +294,4 @@ photons-saturation-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 
 # Congestion map of the global route, trunk figures, pin map, hand-off views and the
 # floorplan picture
-include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk
+include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk
