@@ -172,7 +172,8 @@ supply-sources: $(B)/final.odb
 # alone, without --release, reads them beside the release run. Every step runs, and the
 # target fails if any of them failed.
 EXTRA_DRC_OUT := build/signoff/$(DESIGN)_extra_drc
-SIGNOFF_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest trace-compare trace-compare-selftest
+SIGNOFF_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest trace-compare trace-compare-selftest \
+  initial-states initial-states-selftest
 
 signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
 	@status=0; \
@@ -294,4 +295,4 @@ photons-saturation-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 
 # Congestion map of the global route, trunk figures, pin map, hand-off views and the
 # floorplan picture
-include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk
+include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk

@@ -148,7 +148,10 @@ set reset_ports [get_ports {rst_core_n rst_cfg_n rst_ts_n}]
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_cfg [get_ports rst_cfg_n]
 set_input_delay 0.0 -clock clk_ts [get_ports rst_ts_n]
-set reset_inputs [reached_inputs $reset_ports [all_registers]]
+# The clock gates' enables are forced high in reset, so in shift, where test_mode bypasses
+# the synchronizers, a reset port reaches them too; the tester holds every reset inactive there
+set gate_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set reset_inputs [reached_inputs $reset_ports [concat [all_registers] $gate_cells]]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports -to $reset_inputs
 # Hold is cut on the asynchronous resets for the reason above
 set_false_path -hold -from $reset_ports -to $reset_inputs

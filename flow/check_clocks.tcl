@@ -106,8 +106,9 @@ if {[llength $gate_arrivals] == [llength $gates]} {
     [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] $spread $band_limit]
 }
 
-# Gated share: each clk_core flop's clock net is followed up through buffers, inverters and delay cells
-# to a regional gate's output or to the port
+# Gated share: each clk_core flop's clock net is followed up through buffers, inverters, delay cells
+# and local gates to a regional gate's output or to the port. A flop behind a local gate counts as
+# gated only where a regional gate is above that gate too.
 set sources {}
 proc clock_origin {net} {
   if {[dict exists $::sources $net]} { return [dict get $::sources $net] }
@@ -122,6 +123,10 @@ proc clock_origin {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(u_cg_\w+)\.u_cell$} $name -> gate] && $gate in $::gates} {
       set origin "gate $gate"
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set input [[$inst findITerm CLK] getNet]
+      set above [expr {$input eq "NULL" ? "none" : [clock_origin $input]}]
+      set origin [expr {[string match "gate *" $above] ? $above : "local gates on $above"}]
     } elseif {[regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$} $master]} {
       set input [[$inst findITerm A] getNet]
       set origin [expr {$input eq "NULL" ? "none" : [clock_origin $input]}]
@@ -144,8 +149,16 @@ foreach sink [dict get $sinks clk_core] {
   if {[string match "gate *" $origin]} { incr gated }
 }
 foreach origin [lsort [dict keys $behind]] {
-  puts [format "      %-22s %5d flops" $origin [dict get $behind $origin]]
+  puts [format "      %-30s %5d flops" $origin [dict get $behind $origin]]
 }
+# Flops behind local gates alone are reported apart, since the share counts regional gates only
+set local_alone 0
+dict for {origin count} $behind {
+  if {[string match "local gates on *" $origin]} {
+    incr local_alone $count
+  }
+}
+puts [format "      %d clk_core flops behind local gates alone, outside the gated share" $local_alone]
 set share_limit 75.0
 set share [expr {$core_flops ? 100.0 * $gated / $core_flops : 0.0}]
 result [expr {$share >= $share_limit}] "gated share" [format "%.1f%%, %d of %d clk_core flops behind a regional gate (at least %.0f%%)" \

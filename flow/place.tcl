@@ -92,9 +92,10 @@ foreach inst [$block getInsts] {
   puts [format "Register %s moved beside its D driver %s, %.0f um away" [$inst getName] [$driver getName] [dbu $distance]]
 }
 
-# Regional gates go to the centre of their placed sinks, so that their local trees
-# stay short, and each gate's enable flop goes beside it, because the gate clocks
-# before the leaves and the enable path loses that gap
+# Every clock gate goes to the centre of its placed sinks, so that its local tree stays
+# short. A regional gate's enable flop goes beside it, because the gate clocks before
+# the leaves and the enable path loses that gap. A local gate clocks late in its
+# branch, so its enable logic is left where the placer put it.
 proc sink_centre {net} {
   set count 0
   set sum_x 0.0
@@ -112,6 +113,12 @@ proc sink_centre {net} {
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
   lassign [sink_centre [[$gate findITerm GCLK] getNet]] x y sinks
+  regsub {\.u_cell$} [$gate getName] {} gate_name
+  if {$gate_name ni $regional_gates} {
+    place_on_row $gate $x $y PLACED
+    puts [format "Local gate %-28s at %.1f %.1f, centre of %d sinks" $gate_name [dbu [expr {int($x)}]] [dbu [expr {int($y)}]] $sinks]
+    continue
+  }
   place_on_row $gate $x $y FIRM
   # A flop that resets to one reaches the gate through an inverter, which moves with it
   set net [[$gate findITerm GATE] getNet]
@@ -132,7 +139,6 @@ foreach gate [$block getInsts] {
     set net [[$driver findITerm A] getNet]
     set offset [expr {$offset + [um 10]}]
   }
-  regsub {\..*} [$gate getName] {} gate_name
   puts [format "Gate %-12s at %.1f %.1f, centre of %d sinks, enable flop beside it" $gate_name [dbu [expr {int($x)}]] [dbu [expr {int($y)}]] $sinks]
 }
 
@@ -160,7 +166,77 @@ estimate_parasitics -placement
 repair_timing -setup -verbose
 global_connect
 detailed_placement
-optimize_mirroring
+
+# Cells are mirrored where that shortens their nets, as optimize_mirroring does. That
+# command of OpenROAD 26Q2 visits nets of equal HPWL in heap-address order, so two runs
+# could flip different cells, and here the same greedy pass takes such nets by net id.
+set net_order {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+    set mirror_ignored($net) 1
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box xMin] > [$box xMax]} continue
+  set net_box($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend net_order [list [expr {[$box dx] + [$box dy]}] [$net getId] $net]
+}
+set net_order [lsort -integer -decreasing -index 0 [lsort -integer -increasing -index 1 $net_order]]
+
+# Candidates: movable cells with a pin on the edge of a net box, longest nets first
+set candidates {}
+foreach entry $net_order {
+  set net [lindex $entry 2]
+  lassign $net_box($net) x_min y_min x_max y_max
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[info exists candidate($inst)] || ![$inst isCore] || [$inst isFixed]} continue
+    lassign [$iterm getAvgXY] valid x y
+    if {$valid && ($x == $x_min || $x == $x_max || $y == $y_min || $y == $y_max)} {
+      set candidate($inst) 1
+      lappend candidates $inst
+    }
+  }
+}
+
+# A flip stays unless it lengthens the cell's nets
+array set mirror_of {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
+set mirrored 0
+foreach inst $candidates {
+  set nets {}
+  set before 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [info exists mirror_ignored($net)]} continue
+    lappend nets $net
+    lassign $net_box($net) x_min y_min x_max y_max
+    incr before [expr {$x_max - $x_min + $y_max - $y_min}]
+  }
+  set orient [$inst getOrient]
+  $inst setLocationOrient $mirror_of($orient)
+  set after 0
+  set boxes {}
+  foreach net $nets {
+    set box [$net getTermBBox]
+    incr after [expr {[$box dx] + [$box dy]}]
+    lappend boxes $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$after > $before} {
+    $inst setLocationOrient $orient
+  } else {
+    array set net_box $boxes
+    incr mirrored
+  }
+}
+set hpwl 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set box [$net getTermBBox]
+  if {[$box xMin] <= [$box xMax]} {
+    incr hpwl [expr {[$box dx] + [$box dy]}]
+  }
+}
+puts [format "Mirrored %d cells, HPWL %.1f um" $mirrored [dbu $hpwl]]
 check_placement -verbose
 check_supplies
 

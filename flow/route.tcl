@@ -39,6 +39,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -verbose
+# Cells on paths with more setup slack than the closing margin are downsized, ahead of
+# the hold repair, so that power is not spent where timing does not need it
+repair_timing -recover_power 100 -setup_margin $recover_power_margin -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 detailed_placement
 global_route -end_incremental

@@ -27,10 +27,11 @@ proc pin_net {inst pin} {
   return $net
 }
 
-# Clock port behind a flop's clock pin, through a regional gate if there is one
+# Clock port behind a flop's clock pin, through its gates: a local gate, a regional
+# gate above it and any buffer between them
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     if {[llength [$net getBTerms]]} {
       return [[lindex [$net getBTerms] 0] getName]
     }
@@ -41,7 +42,12 @@ proc clock_source {inst} {
       }
     }
     if {$driver eq ""} break
-    set net [[$driver findITerm CLK] getNet]
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
   }
   utl::error FLW 41 "no clock port found behind [$inst getName]"
 }

@@ -44,6 +44,9 @@ set pin_layer_vertical Metal2
 
 # Routing
 set route_hold_margin 0.1
+# Power recovery stops at this setup slack, above the release's 0.2 ns at sign-off,
+# whose reading is up to 0.3 ns above the flow's on some paths
+set recover_power_margin 0.5
 # Extraction read up to 6% more capacitance and slew than the global routes in run r07,
 # so repair on global routes keeps this margin in percent below the Liberty limits
 set route_repair_margin 15

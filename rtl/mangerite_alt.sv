@@ -127,6 +127,17 @@ module mangerite_alt #(
     .gclk    (sf_clk)
   );
 
+  // Code memory and its port, also clocked for register accesses outside a search
+  logic code_clock_en;
+  logic code_clk;
+
+  mng_clock_gate u_cg_code (
+    .clk     (clk_core),
+    .enable  (code_clock_en),
+    .scan_en (scan_en),
+    .gclk    (code_clk)
+  );
+
   // Photon FIFO
   logic        pop;
   logic        word_valid;
@@ -134,6 +145,7 @@ module mangerite_alt #(
   logic        word_epoch;
 
   mng_ph_fifo u_ph_fifo (
+    .scan_en     (scan_en),
     .clk_ts      (clk_ts),
     .write_rst_n (photon_write_rst_n),
     .ph_valid    (ph_valid),
@@ -393,6 +405,7 @@ module mangerite_alt #(
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
     .epoch_rst_n          (photon_read_rst_n),
+    .scan_en              (scan_en),
     .enable               (enable),
     .period               (period),
     .code_sel             (code_sel),
@@ -444,7 +457,8 @@ module mangerite_alt #(
     .fold_clock_en        (fold_clock_en),
     .hist_clock_en        (hist_clock_en),
     .corr_clock_en        (corr_clock_en),
-    .sf_clock_en          (sf_clock_en)
+    .sf_clock_en          (sf_clock_en),
+    .code_clock_en        (code_clock_en)
   );
 
   // Correlator and code memory
@@ -458,6 +472,7 @@ module mangerite_alt #(
 
   mng_corr #(.LANES(LANES)) u_corr (
     .clk           (corr_clk),
+    .code_clk      (code_clk),
     .rst_n         (core_rst_n),
     .start         (search_start),
     .period        (search_period),
@@ -491,7 +506,7 @@ module mangerite_alt #(
   );
 
   mng_sram_1p u_code (
-    .clk        (corr_clk),
+    .clk        (code_clk),
     .mem_en     (code_men),
     .write_en   (code_wen),
     .read_en    (code_ren),
@@ -527,6 +542,7 @@ module mangerite_alt #(
   mng_rec u_rec (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .push         (rec_push),
     .push_data    (rec_push_data),
     .rec_valid    (rec_valid),
@@ -540,6 +556,7 @@ module mangerite_alt #(
     .clk           (clk_cfg),
     .rst_n         (cfg_rst_n),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

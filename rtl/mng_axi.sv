@@ -12,6 +12,7 @@ module mng_axi #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -133,6 +134,27 @@ module mng_axi #(
     end
   end
 
+  // Register file clocks
+  //
+  // A write is accepted only while awready is high and a read only while arready
+  // is high, so these flops open the gates of the registers that load at an
+  // acceptance, and the slave's own ports stay out of the enables.
+  logic write_clock_en;
+  logic write_clk;
+  logic read_clock_en;
+  logic read_clk;
+  logic engine_clock_en;
+  logic engine_clk;
+
+  assign write_clock_en = s_axi_awready || !rst_n;
+
+  mng_clock_gate u_cg_write (
+    .clk     (clk),
+    .enable  (write_clock_en),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
   // Configuration registers, byte strobes applied before clamping
   logic [31:0] merged_period;
   logic [31:0] merged_code_sel;
@@ -148,7 +170,7 @@ module mng_axi #(
   assign merged_min_excess = merge({4'd0, min_excess}, s_axi_wdata, s_axi_wstrb);
   assign merged_window = merge({21'd0, window}, s_axi_wdata, s_axi_wstrb);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       period <= 12'd2048;
@@ -157,9 +179,7 @@ module mng_axi #(
       threshold <= 16'd16;
       min_excess <= 28'd256;
       window <= 11'd0;
-      window_write <= 1'b0;
     end else begin
-      window_write <= 1'b0;
       if (write_accept) begin
         case (write_word)
           CTRL: begin
@@ -194,12 +214,20 @@ module mng_axi #(
           end
           WINDOW: begin
             window <= merged_window[10:0];
-            window_write <= |s_axi_wstrb[1:0];
           end
           default: begin
           end
         endcase
       end
+    end
+  end
+
+  // One-cycle pulse for a WINDOW write that sets any of its bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_write <= 1'b0;
+    end else begin
+      window_write <= write_accept && (write_word == WINDOW) && (|s_axi_wstrb[1:0]);
     end
   end
 
@@ -261,7 +289,16 @@ module mng_axi #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign engine_clock_en = (!engine_busy && (code_write_wait || code_read_wait)) || !rst_n;
+
+  mng_clock_gate u_cg_engine (
+    .clk     (clk),
+    .enable  (engine_clock_en),
+    .scan_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (engine_start_write) begin
       code_we <= 1'b1;
       code_addr <= write_code_addr;
@@ -311,7 +348,7 @@ module mng_axi #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (write_accept) begin
       write_code_addr <= write_word[8:0];
       write_code_data <= s_axi_wdata[15:0];
@@ -327,32 +364,52 @@ module mng_axi #(
       code_read_wait <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
-      s_axi_rdata <= '0;
     end else begin
       if (read_accept) begin
         if (core_resource(read_word) && core_down) begin
           s_axi_rvalid <= 1'b1;
           s_axi_rresp <= SLVERR;
-          s_axi_rdata <= '0;
         end else if (read_word[9]) begin
           code_read_wait <= 1'b1;
         end else begin
           s_axi_rvalid <= 1'b1;
           s_axi_rresp <= OKAY;
-          s_axi_rdata <= register_value;
         end
       end else if (code_read_wait && ((engine_done && !engine_write) || core_down)) begin
         code_read_wait <= 1'b0;
         s_axi_rvalid <= 1'b1;
         s_axi_rresp <= core_down ? SLVERR : OKAY;
-        s_axi_rdata <= core_down ? 32'd0 : {16'd0, code_rdata};
       end else if (s_axi_rvalid && s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read data and address, which load only at a read acceptance or as a code read ends
+  assign read_clock_en = s_axi_arready || code_read_wait || !rst_n;
+
+  mng_clock_gate u_cg_read (
+    .clk     (clk),
+    .enable  (read_clock_en),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_rdata <= '0;
+    end else if (read_accept) begin
+      if (core_resource(read_word) && core_down) begin
+        s_axi_rdata <= '0;
+      end else if (!read_word[9]) begin
+        s_axi_rdata <= register_value;
+      end
+    end else if (code_read_wait && ((engine_done && !engine_write) || core_down)) begin
+      s_axi_rdata <= core_down ? 32'd0 : {16'd0, code_rdata};
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
     if (read_accept) begin
       read_code_addr <= read_word[8:0];
     end

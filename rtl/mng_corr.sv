@@ -8,6 +8,7 @@ module mng_corr #(
   parameter int LANES = 32
 ) (
   input  logic             clk,
+  input  logic             code_clk,
   input  logic             rst_n,
   input  logic             start,
   input  logic [11:0]      period,
@@ -761,36 +762,33 @@ module mng_corr #(
   end
 
   // code port: the chip stream has priority, register accesses take free cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  //
+  // The port runs on code_clk, which is open whenever clk is and also while a
+  // register access is pending or draining, so that an access outside a search
+  // does not clock the rest of the correlator.
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_men <= 1'b0;
       code_wen <= 1'b0;
       code_ren <= 1'b0;
-      tag_chip <= '0;
       tag_access <= '0;
       access_state <= A_IDLE;
       access_delay <= '0;
       code_ack <= 1'b0;
-      chip_inflight <= '0;
-      align_valid <= 1'b0;
     end else begin
       code_men <= 1'b0;
       code_wen <= 1'b0;
       code_ren <= 1'b0;
-      tag_chip <= {tag_chip[1:0], 1'b0};
       tag_access <= {tag_access[1:0], 1'b0};
       if (chip_issue) begin
         code_men <= 1'b1;
         code_ren <= 1'b1;
-        tag_chip[0] <= 1'b1;
       end else if (access_state == A_WAIT && code_req) begin
         code_men <= 1'b1;
         code_wen <= code_we;
         code_ren <= !code_we;
         tag_access[0] <= !code_we;
       end
-      align_valid <= tag_chip[2];
-      chip_inflight <= chip_inflight + (chip_issue ? 7'(length_d) : 7'd0) - (align_valid ? 7'(align_length) : 7'd0);
       // A request that falls before its ack was abandoned by a register reset. We
       // drop it, so that its ack can never answer the request that follows
       case (access_state)
@@ -826,10 +824,10 @@ module mng_corr #(
     end
   end
 
-  // Keeps the gated clock running until an access, abandoned or not, has drained
+  // Keeps the code clock running until an access, abandoned or not, has drained
   assign code_busy = (access_state != A_IDLE) || (|tag_access);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge code_clk) begin
     code_read <= code_mem_dout;
     if (chip_issue) begin
       code_mem_addr <= {code_q, chip_next[10:4]};
@@ -841,6 +839,22 @@ module mng_corr #(
     if (tag_access[2]) begin
       code_rdata <= code_read;
     end
+  end
+
+  // chip reads in flight and their alignment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_chip <= '0;
+      chip_inflight <= '0;
+      align_valid <= 1'b0;
+    end else begin
+      tag_chip <= {tag_chip[1:0], chip_issue};
+      align_valid <= tag_chip[2];
+      chip_inflight <= chip_inflight + (chip_issue ? 7'(length_d) : 7'd0) - (align_valid ? 7'(align_length) : 7'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     seg_low[0] <= chip_next[3:0];
     seg_length[0] <= length_d;
     seg_low[1] <= seg_low[0];

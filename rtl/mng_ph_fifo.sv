@@ -6,6 +6,8 @@
 // a word in every cycle in which one is present and offers it from flops for one
 // cycle, with no back-pressure.
 module mng_ph_fifo (
+  input  logic        scan_en,
+
   input  logic        clk_ts,
   input  logic        write_rst_n,
   input  logic        ph_valid,
@@ -20,7 +22,9 @@ module mng_ph_fifo (
   output logic        word_epoch
 );
 
-  logic [24:0] store [16];
+  // Packed rather than a memory, because synthesis maps no memory that is written
+  // on sixteen clocks, and each word has a gated clock of its own
+  logic [15:0][24:0] store;
 
   // Photon port registers
   logic        in_valid;
@@ -60,9 +64,27 @@ module mng_ph_fifo (
     end
   end
 
-  always_ff @(posedge clk_ts) begin
-    if (in_valid && !full) begin
-      store[write_ptr[3:0]] <= {in_epoch, in_time};
+  // Store, each word clocked only when it is written
+  //
+  // The gates are also open in reset, where the words take whatever the port
+  // holds. That is harmless, because a word is read only after it is written.
+  logic [15:0] word_write;
+  logic [15:0] word_clock_en;
+  logic [15:0] word_clk;
+
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    assign word_write[w] = in_valid && !full && (write_ptr[3:0] == 4'(w));
+    assign word_clock_en[w] = word_write[w] || !write_rst_n;
+
+    mng_clock_gate u_cg_word (
+      .clk     (clk_ts),
+      .enable  (word_clock_en[w]),
+      .scan_en (scan_en),
+      .gclk    (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      store[w] <= {in_epoch, in_time};
     end
   end
 

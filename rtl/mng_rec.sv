@@ -13,6 +13,7 @@
 module mng_rec (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [63:0] push_data,
@@ -36,6 +37,13 @@ module mng_rec (
   logic [63:0]      queued_data;
   logic [63:0]      head_stay;
   logic [63:0]      head_take;
+  logic             slot_write;
+  logic [1:0]       write_index;
+  logic [3:0]       slot_load;
+  logic [3:0]       slot_clock_en;
+  logic [3:0]       slot_clk;
+  logic             head_clock_en;
+  logic             head_clk;
 
   assign ring_empty = (ring_count == 2'd0);
   assign full = head_valid && (ring_count == 2'd3);
@@ -45,10 +53,25 @@ module mng_rec (
     queued_data[57] = lost_pending;
   end
 
-  // Ring slots, written on every push behind the head
-  always_ff @(posedge clk) begin
-    if (push && head_valid) begin
-      slot_data[read_index + ring_count] <= queued_data;
+  // Ring slots, written on every push behind the head, each clocked only for its
+  // write. The slots also load in reset, which is harmless because a slot is read
+  // only after a write.
+  assign slot_write = push && head_valid;
+  assign write_index = read_index + ring_count;
+
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    assign slot_load[s] = slot_write && (write_index == 2'(s));
+    assign slot_clock_en[s] = slot_load[s] || !rst_n;
+
+    mng_clock_gate u_cg_slot (
+      .clk     (clk),
+      .enable  (slot_clock_en[s]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      slot_data[s] <= queued_data;
     end
   end
 
@@ -56,7 +79,19 @@ module mng_rec (
   assign head_stay = head_valid ? head_data : queued_data;
   assign head_take = ring_empty ? queued_data : slot_data[read_index];
 
-  always_ff @(posedge clk) begin
+  // An empty head only copies queued_data, whose push data is new only in a push
+  // cycle, so the head is clocked in every push cycle and while it holds a record.
+  // rec_ready is left out of the enable because it arrives late in the cycle.
+  assign head_clock_en = head_valid || push || !rst_n;
+
+  mng_clock_gate u_cg_head (
+    .clk     (clk),
+    .enable  (head_clock_en),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     head_data <= rec_ready ? head_take : head_stay;
   end
 

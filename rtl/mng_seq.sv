@@ -6,11 +6,13 @@
 // set is clear and the previous decision is made, and thirteen cycles later, when
 // the fold writes of the old set have drained, mng_corr and mng_sf start on it with
 // the settings latched when that set began. The decision becomes a record, and the
-// five gate enables are driven from flops one cycle ahead of their sinks.
+// enables of the five regional gates and of the code memory gate are driven from
+// flops one cycle ahead of their sinks.
 module mng_seq (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              epoch_rst_n,
+  input  logic              scan_en,
 
   // Registers
   input  logic              enable,
@@ -78,7 +80,8 @@ module mng_seq (
   output logic              fold_clock_en,
   output logic [1:0]        hist_clock_en,
   output logic              corr_clock_en,
-  output logic              sf_clock_en
+  output logic              sf_clock_en,
+  output logic              code_clock_en
 );
 
   localparam int START_CYCLE = 13;
@@ -142,6 +145,18 @@ module mng_seq (
   logic          update_counting;
   logic [31:0]   photon_count;
   logic [31:0]   photon_held;
+  logic          marker_clock_en;
+  logic          marker_clk;
+  logic          search_clock_en;
+  logic          search_clk;
+  logic          record_clock_en;
+  logic          record_clk;
+  logic          update_clock_en;
+  logic          update_clk;
+  logic          photon_clock_en;
+  logic          photon_clk;
+  logic          discard_clock_en;
+  logic          discard_clk;
 
   // Mode: off, waiting for a search to finish, clearing, running
   always_comb begin
@@ -222,21 +237,10 @@ module mng_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      accumulate_set <= 1'b0;
-      epoch_count <= '0;
-      period_last <= 1'b0;
       overrun <= 1'b0;
       saturated <= '0;
       set_state[0] <= SET_DIRTY;
       set_state[1] <= SET_DIRTY;
-      set_period[0] <= 12'd2048;
-      set_period[1] <= 12'd2048;
-      set_period3[0] <= 14'd6144;
-      set_period3[1] <= 14'd6144;
-      accumulate_epochs <= 16'd16;
-      accumulate_code_sel <= '0;
-      accumulate_threshold <= '0;
-      accumulate_min_excess <= '0;
     end else begin
 
       // Saturated bins, counted against the set written
@@ -247,24 +251,11 @@ module mng_seq (
       // Start of a set at the first marker or at a swap
       if (first_marker || swap) begin
         started <= 1'b1;
-        accumulate_set <= first_marker ? 1'b0 : !accumulate_set;
-        epoch_count <= '0;
-        period_last <= (int_epochs[15:1] == '0);
         overrun <= 1'b0;
         saturated[first_marker ? 1'b0 : !accumulate_set] <= 1'b0;
         set_state[first_marker ? 1'b0 : !accumulate_set] <= SET_ACCUMULATE;
-        set_period[first_marker ? 1'b0 : !accumulate_set] <= period;
-        set_period3[first_marker ? 1'b0 : !accumulate_set] <= {1'b0, period, 1'b0} + {2'b00, period};
-        accumulate_epochs <= int_epochs;
-        accumulate_code_sel <= code_sel;
-        accumulate_threshold <= threshold;
-        accumulate_min_excess <= min_excess;
-      end else if (marker && started) begin
-        epoch_count <= epoch_count_next[16] ? 16'hFFFF : epoch_count_next[15:0];
-        period_last <= (epoch_count_after >= {2'b00, accumulate_epochs});
-        if (period_end) begin
-          overrun <= 1'b1;
-        end
+      end else if (period_end) begin
+        overrun <= 1'b1;
       end
       if (swap) begin
         set_state[accumulate_set] <= SET_SEARCH;
@@ -292,12 +283,52 @@ module mng_seq (
     end
   end
 
+  // Settings of the accumulating set and its epoch count, which change only at a
+  // marker. Only a marker clocks them outside reset, so a marker that starts no
+  // set is one that counts.
+  assign marker_clock_en = marker || !rst_n;
+
+  mng_clock_gate u_cg_marker (
+    .clk     (clk),
+    .enable  (marker_clock_en),
+    .scan_en (scan_en),
+    .gclk    (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_set <= 1'b0;
+      epoch_count <= '0;
+      period_last <= 1'b0;
+      set_period[0] <= 12'd2048;
+      set_period[1] <= 12'd2048;
+      set_period3[0] <= 14'd6144;
+      set_period3[1] <= 14'd6144;
+      accumulate_epochs <= 16'd16;
+      accumulate_code_sel <= '0;
+      accumulate_threshold <= '0;
+      accumulate_min_excess <= '0;
+    end else if (first_marker || swap) begin
+      accumulate_set <= first_marker ? 1'b0 : !accumulate_set;
+      epoch_count <= '0;
+      period_last <= (int_epochs[15:1] == '0);
+      set_period[first_marker ? 1'b0 : !accumulate_set] <= period;
+      set_period3[first_marker ? 1'b0 : !accumulate_set] <= {1'b0, period, 1'b0} + {2'b00, period};
+      accumulate_epochs <= int_epochs;
+      accumulate_code_sel <= code_sel;
+      accumulate_threshold <= threshold;
+      accumulate_min_excess <= min_excess;
+    end else begin
+      epoch_count <= epoch_count_next[16] ? 16'hFFFF : epoch_count_next[15:0];
+      period_last <= (epoch_count_after >= {2'b00, accumulate_epochs});
+    end
+  end
+
   // Window start: WINDOW if written since the previous swap, else the tracked value
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_write_seen <= 1'b0;
       window_pending <= 1'b1;
-      tracked_window <= '0;
     end else begin
       window_write_seen <= window_write;
       if (swap) begin
@@ -305,9 +336,14 @@ module mng_seq (
       end else if (window_write && !window_write_seen) begin
         window_pending <= 1'b1;
       end
-      if (sf_done) begin
-        tracked_window <= sf_next_window;
-      end
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracked_window <= '0;
+    end else if (sf_done) begin
+      tracked_window <= sf_next_window;
     end
   end
 
@@ -362,7 +398,19 @@ module mng_seq (
   end
 
   // Search settings, taken at the swap; the window is reduced modulo P during the drain
-  always_ff @(posedge clk) begin
+  //
+  // This gate and the update counter's open at every marker, a superset of the
+  // swap, which keeps the swap's logic off their enable paths.
+  assign search_clock_en = marker || (search_phase == SEARCH_DRAIN) || !rst_n;
+
+  mng_clock_gate u_cg_search (
+    .clk     (clk),
+    .enable  (search_clock_en),
+    .scan_en (scan_en),
+    .gclk    (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     if (swap) begin
       search_period <= set_period[accumulate_set];
       search_code_sel <= accumulate_code_sel;
@@ -374,7 +422,7 @@ module mng_seq (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_overrun <= 1'b0;
       search_saturated <= 1'b0;
@@ -393,7 +441,6 @@ module mng_seq (
     if (!rst_n) begin
       rec_push <= 1'b0;
       photons_lost <= 1'b0;
-      discarded <= '0;
     end else begin
       rec_push <= sf_done;
       if (sf_done) begin
@@ -401,13 +448,39 @@ module mng_seq (
       end else if (discard) begin
         photons_lost <= 1'b1;
       end
-      if (discard && !(&discarded)) begin
-        discarded <= discarded + 32'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Discarded photons, counted at every edge of their own gated clock
+  assign discard_clock_en = discard || !rst_n;
+
+  mng_clock_gate u_cg_discard (
+    .clk     (clk),
+    .enable  (discard_clock_en),
+    .scan_en (scan_en),
+    .gclk    (discard_clk)
+  );
+
+  always_ff @(posedge discard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discarded <= '0;
+    end else if (!(&discarded)) begin
+      discarded <= discarded + 32'd1;
+    end
+  end
+
+  // Record fields and the figures read back with the record, clocked for the
+  // decision and for the push that follows it
+  assign record_clock_en = sf_done || rec_push || !rst_n;
+
+  mng_clock_gate u_cg_record (
+    .clk     (clk),
+    .enable  (record_clock_en),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (sf_done) begin
       rec_push_data <= {sf_detection, sf_recentered, sf_edge, search_overrun, search_saturated, photons_lost || discard, 1'b0, sf_range, sf_signal, sf_background};
     end
@@ -417,32 +490,58 @@ module mng_seq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_counting <= 1'b0;
+    end else if (swap) begin
+      update_counting <= 1'b1;
+    end else if (rec_push) begin
+      update_counting <= 1'b0;
+    end
+  end
+
+  assign update_clock_en = marker || update_counting || !rst_n;
+
+  mng_clock_gate u_cg_update (
+    .clk     (clk),
+    .enable  (update_clock_en),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_count <= '0;
+    end else if (swap) begin
+      update_count <= 16'd1;
+    end else if (update_counting && !rec_push && !(&update_count)) begin
+      update_count <= update_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
       update_cycles <= '0;
-    end else begin
-      if (swap) begin
-        update_counting <= 1'b1;
-        update_count <= 16'd1;
-      end else if (rec_push) begin
-        update_counting <= 1'b0;
-      end else if (update_counting && !(&update_count)) begin
-        update_count <= update_count + 16'd1;
-      end
-      if (rec_push) begin
-        update_cycles <= update_count;
-      end
+    end else if (rec_push) begin
+      update_cycles <= update_count;
     end
   end
 
   // Photons folded into the accumulating set, held at the swap for its record
   //
   // A set starts only at a marker, and a marker is never a photon, so the restart
-  // and an increment cannot fall in one cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // and an increment cannot fall in one cycle. Both registers change only with a
+  // word from the FIFO.
+  assign photon_clock_en = word_valid || !rst_n;
+
+  mng_clock_gate u_cg_photon (
+    .clk     (clk),
+    .enable  (photon_clock_en),
+    .scan_en (scan_en),
+    .gclk    (photon_clk)
+  );
+
+  always_ff @(posedge photon_clk or negedge rst_n) begin
     if (!rst_n) begin
       photon_count <= '0;
       photon_held <= '0;
-      photons <= '0;
     end else begin
       if (first_marker || swap) begin
         photon_count <= '0;
@@ -452,9 +551,14 @@ module mng_seq (
       if (swap) begin
         photon_held <= photon_count;
       end
-      if (rec_push) begin
-        photons <= photon_held;
-      end
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      photons <= '0;
+    end else if (rec_push) begin
+      photons <= photon_held;
     end
   end
 
@@ -480,13 +584,15 @@ module mng_seq (
       hist_clock_en <= '1;
       corr_clock_en <= 1'b1;
       sf_clock_en <= 1'b1;
+      code_clock_en <= 1'b1;
     end else begin
       fold_clock_en <= pop || word_valid || fold_busy;
       for (int s = 0; s < 2; s++) begin
         hist_clock_en[s] <= (mode_next == MODE_CLEAR) || (mode == MODE_CLEAR) || (set_state[s] == SET_ACCUMULATE) || (set_state[s] == SET_SEARCH);
       end
-      corr_clock_en <= start_next || (search_phase == SEARCH_RUN) || corr_busy || code_req || code_ack || corr_code_busy;
+      corr_clock_en <= start_next || (search_phase == SEARCH_RUN) || corr_busy;
       sf_clock_en <= start_next || ((search_phase == SEARCH_RUN) && !decided);
+      code_clock_en <= start_next || (search_phase == SEARCH_RUN) || corr_busy || code_req || code_ack || corr_code_busy;
     end
   end
 
