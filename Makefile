@@ -3,7 +3,7 @@
 DESIGN := mangerite_alt
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/$(DESIGN)
-NUM_THREADS ?= 10
+NUM_THREADS ?= 7
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 CORE_PERIOD_NS := 8.70
