@@ -180,3 +180,41 @@ DR-29 medium   Release 1.1's ECO stage gives a diode to every   The ECO gives a 
                scripts stay unchanged, so a rebuild of release
                1.1 keeps the reading.
 ===== ======== ================================================ ================================================ ===========================
+
+Review of the power recovery plan (release 1.3)
+-----------------------------------------------
+
+The plan for release 1.3 was read in one pass that had the requirement, the
+plan, the released specification, interface, RTL and flow. No flow was run,
+and its power figures were estimates from the typical-corner Liberty.
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-30 high     A local gate enabled by its bank's load          Every local gate's enable is forced high while   Sign-off's gate-level runs
+               condition is closed while reset is asserted.     its domain's synchronized reset is asserted.     and ``make
+               Where the reset is already low at power-up it                                                     initial-states`` (12 runs
+               never falls in simulation, so the flops behind                                                    from zeros, ones and 20
+               the gate keep a random state, and CTRL can come                                                   random states). Of the 13
+               out of reset enabled.                                                                             kinds of local gate, only
+                                                                                                                 3 fail there without their
+                                                                                                                 reset term
+DR-31 medium   Nothing checks that function is unchanged cycle  Every output port is compared at each clock      ``make trace-compare`` in
+               for cycle. A surface finder gate that opens one  edge in all 12 bench runs against the merged     CI and ``make signoff``;
+               cycle late moves every record by a cycle         release 1.2 RTL (commit 96ce50a), and goals      sign-off's goals
+               (``UPDATE_CYCLES`` 5,701), and the bench's       hold the update at exactly 5,700 and 5,706
+               bounds still pass.                               cycles.
+DR-32 medium   The kit's gate takes about 0.36 ns into eight    Each branch has an arrival budget in the         ``check-clocks`` on the
+               flops at the slow corner, a leaf buffer about    specification before any gate was added. Local   first clock-tree database
+               0.18 ns. An extra gate level on the correlator   gates on the taps leave the tap chain ahead of   and on the routed one
+               branch (no pad above its gate, latest sink       its padding. No leaf gate was added under
+               2.656 ns) pushes flops to about 2.86 ns.         ``u_cg_corr``.
+DR-33 medium   The measures as first ranked save almost         The breakdown of release 1.2 ranks the measures  Run record r16, and the
+               nothing, and the largest idle loads (the photon  with an estimate each, those three loads         first full build's
+               FIFO store, the result chain, the correlator     included, and the full build starts only when    ``power_mw``
+               clocked for every AXI code access) were          the estimates add up to well over 3.7 mW.
+               missing.
+DR-34 low      Leaf gates on the record queue, ``PHOTONS`` and  The gated share counts flops behind a regional   ``check-clocks`` on the
+               the AXI file would raise the gated share         gate, local gates below one included, and flops  release 1.3 layout
+               without any change in regional gating.           behind local gates alone are reported apart.
+===== ======== ================================================ ================================================ ===========================

@@ -340,7 +340,8 @@ u_cg_fold  Fold pipeline                          FIFO word or any fold stage va
 u_cg_hist0 Set 0 banks and read registers         set 0 accumulating, searched or
                                                   clearing
 u_cg_hist1 Set 1 banks and read registers         as for set 0
-u_cg_corr  Correlator, lanes, u_code              search running or code access waiting
+u_cg_corr  Correlator and lanes                   search starting or running, or
+                                                  correlator busy
 u_cg_sf    Surface finder and squarer             start of search to decision
 ========== ====================================== =====================================
 
@@ -427,6 +428,58 @@ clk_cfg_tap     1.811         2.471 to 2.490 1.82 above     as for the ``clk_cor
 clk_ts          port          0.603 to 0.755 none           Gated words at most 0.6 ns after the
                                                             earliest ``clk_ts`` flop
 =============== ============= ============== ============== =====================================
+
+Release 1.3 has these local gates. Each one clocks its flops in every cycle
+in which any of them loads, so the flops behind it behave exactly as they did
+on the ungated clock.
+
+======================= ========= ====== ==================================== =================================================
+Gate                    Clock     Flops  Enable                               Why no load is missed
+======================= ========= ====== ==================================== =================================================
+u_cg_code               clk_core  70 and flop: search starting or running,    This is release 1.2's enable of ``u_cg_corr``,
+                                  u_code correlator busy, code request,       so the code memory and its port see exactly the
+                                         acknowledge or code busy             edges they saw before. ``u_cg_corr`` loses the
+                                                                              code terms, and outside a search its sinks only
+                                                                              reload a word that is reloaded with its valid
+                                                                              flag before use.
+u_rec.g_slot[s].        clk_core  64     push behind a valid head into        The enable is the slot's write select, and a slot
+u_cg_slot                                slot s                               is read only after it is written.
+u_rec.u_cg_head         clk_core  64     head valid or push                   An empty head only copies the queued record,
+                                                                              which changes only at a push. ``rec_ready`` is
+                                                                              left out, because it arrives late.
+u_seq.u_cg_record       clk_core  122    decision or record push              The record fields and the window load at the
+                                                                              decision, the record figures at the push.
+u_seq.u_cg_marker       clk_core  130    epoch marker                         The accumulating set's settings and epoch count
+                                                                              change only at a marker.
+u_seq.u_cg_search       clk_core  71     marker or search drain               The swap comes with a marker, and the window
+                                                                              reduction and search start fall in the drain.
+u_seq.u_cg_update       clk_core  16     marker or update counting            The update counter loads at the swap and counts
+                                                                              only while the update runs.
+u_seq.u_cg_photon       clk_core  64     FIFO word valid                      ``PHOTONS`` and the held count change only with
+                                                                              a word from the FIFO.
+u_seq.u_cg_discard      clk_core  32     photon discarded                     The counter steps only on a discard.
+u_axi.u_cg_write        clk_cfg   113    ``s_axi_awready``                    A register write needs ``s_axi_awready``.
+u_axi.u_cg_read         clk_cfg   41     ``s_axi_arready`` or code read       Read data loads at a read accept or at the end of
+                                         waiting                              a waiting code read.
+u_axi.u_cg_engine       clk_cfg   28     engine idle and a code access        Both starts of the code access engine need it.
+                                         waiting
+u_ph_fifo.g_word[w].    clk_ts    25     write of word w                      The enable is the word's write select, and a word
+u_cg_word                                                                     is read only after it is written.
+======================= ========= ====== ==================================== =================================================
+
+The ``clk_core`` and ``clk_cfg`` local gates hang on their tap's net ahead of
+the tap's padding, each with a local tree and pads of its own (``u_cg_code``
+takes the SRAM pin rule of the regional gates). The photon FIFO's words hang
+behind one buffer at the ``clk_ts`` port, and the ungated ``clk_ts`` flops
+behind a tap padded to within 0.4 ns of them. The gated share counts only the
+flops behind a regional gate. The 825 flops behind local gates alone are
+reported apart by ``check-clocks``.
+
+The lanes' result chain (672 flops) still shifts in every cycle of a search.
+Leaf gates for it, one for at most eight flops in place of a leaf buffer of
+the correlator's tree, were written and passed the trace comparison, but are
+not in release 1.3. They would put the correlator's latest flops at the top
+of its budget, and the measures above reached the power target without them.
 
 Every local gate has its test pin on ``scan_en``, so it is open in shift, and
 its enable is timed by the clock gating check at the gate in both modes and at

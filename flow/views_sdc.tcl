@@ -374,11 +374,11 @@ set crossings {
     so the wire to its first stage is bounded to one clk_core period and has no hold check."
 
   {shift} {[get_ports {rst_core_n rst_cfg_n rst_ts_n}]}
-  {[get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B}]}
+  {[get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B *.u_cg_*.u_cell/GATE}]}
   "The resets are asynchronous to every clock. In shift test_mode bypasses the synchronizers, so the
     reset ports reach every asynchronous reset pin (the flops that synthesis names $_DFF_PN* and
-    $_DFFE_PN*) and the core reset flag in u_axi. Each wire is bounded to one clk_core period and has
-    no hold check."
+    $_DFFE_PN*), the core reset flag in u_axi and the enables of the local clock gates, which are
+    forced high in reset. Each wire is bounded to one clk_core period and has no hold check."
 
   {func shift} {[all_registers -clock clk_ts]}
   {[get_pins {u_ph_fifo.u_sync_write_gray.stage1*/D u_ph_fifo.word_time*/D u_ph_fifo.word_epoch*/D}]}
