@@ -35,7 +35,7 @@ for row in csv.DictReader(open(unit_map_file)):
 if not unit_of:
     fail(f"{unit_map_file} names no cell")
 
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clock_pad_|clock_split_|clk_core_|clk_cfg_|eco_pc_clock_leaf|u_cg_\w+_(trunk|driver)_)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clock_pad_|clock_split_|clock_local_|clk_core_|clk_cfg_|clk_ts_|eco_pc_clock_leaf|u_cg_\w+_(trunk|driver)_)")
 FLOP_MASTERS = re.compile(r"^sg13g2_(s?dfrbp|s?dfrbpq|dfrbpq|sdfbbp|dllr|dlhq|dfrbp)")
 
 

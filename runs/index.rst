@@ -27,6 +27,7 @@ r13    b2524b0      ECO on a rebuild, GDS +0.260    0         +0.057    0       
 r14    2a7cbe2      ECO trial, GDS        +0.256    0         +0.057    0        0        not run; ECO's own slack
 r15    a2ce80c      release, clean clone  +0.256    0         +0.057    0        0        820,657
 r16    a2ce80c      power breakdown       --        --        --        --       --       --
+r17    2f3f78b      GDS, sign-off 3 fail  +0.441    0         +0.077    0        0        794,130
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -44,4 +45,5 @@ clean checkout) and ``r13-eco.rst`` (the ``PHOTONS`` ECO of release 1.2 on a
 clean rebuild of release 1.1), ``r14-antenna.rst`` (the ECO's diodes on start
 nets, a trial on the same start) and ``r15-release.rst`` (release 1.2 from a
 clean checkout), ``r16-breakdown.rst`` (release 1.2's power by class, unit and
-load, and the ranked measures for release 1.3).
+load, and the ranked measures for release 1.3) and ``r17-trial.rst`` (the
+first full build of release 1.3, two clones side by side).
