@@ -76,6 +76,16 @@ three failed:
 Every other check passed: setup, hold and gating in both modes at every
 corner, the clock targets, LVS, DRC, antennas, IR drop, equivalence,
 coverage (99.8% lines, 98.1% branches) and mutants (27 of 30, 18 of 20).
+Sign-off's DRC with the kit's extra rules, beside it, passed in 1,285 s.
+
+Every own check and self-test of ``make signoff`` passed on this layout:
+floorplan, clocks, scan shift through all 10 chains, the four-state reset
+simulation, the stricter antenna reading (0 markers, 500 s), LEF, Liberty in
+both modes, latency, SDC, the ``PHOTONS`` saturation test, the trace
+comparison against commit 96ce50a and the initial-state runs (264 runs). The
+LEF equals release 1.2's committed one byte for byte, so its pins, layers and
+places are release 1.2's. ``engine-compare`` read the flow's slacks within
+25 ps of sign-off's over the worst 100 endpoints.
 
 Power
 -----
@@ -170,5 +180,6 @@ to +0.449 ns), and the worst hold paths are ``u_corr.code_mem_addr[4]`` to
 ns) and ``u_rec.slot_data[166]`` to ``slot_data[230]`` on the scan path
 (+0.082 ns).
 
-Not run or not finished here: the record run for ``runs/signoff.csv``, the
-views' commit and ``[[rebuilt]]``, and a release run from a clean checkout.
+Not run here: the record run for ``runs/signoff.csv``, the views' commit and
+``[[rebuilt]]``, and a release run from a clean checkout, all of which wait
+for the gate-level fix.
