@@ -195,7 +195,7 @@ DR-30 high     A local gate enabled by its bank's load          Every local gate
                condition is closed while reset is asserted.     its domain's synchronized reset is asserted.     and ``make
                Where the reset is already low at power-up it                                                     initial-states`` (12 runs
                never falls in simulation, so the flops behind                                                    from zeros, ones and 20
-               the gate keep a random state, and CTRL can come                                                   random states). Of the 13
+               the gate keep a random state, and CTRL can come                                                   random states). Of the 12
                out of reset enabled.                                                                             kinds of local gate, only
                                                                                                                  3 fail there without their
                                                                                                                  reset term

@@ -459,8 +459,6 @@ u_seq.u_cg_photon       clk_core  64     FIFO word valid                      ``
                                                                               a word from the FIFO.
 u_seq.u_cg_discard      clk_core  32     photon discarded                     The counter steps only on a discard.
 u_axi.u_cg_write        clk_cfg   113    ``s_axi_awready``                    A register write needs ``s_axi_awready``.
-u_axi.u_cg_read         clk_cfg   41     ``s_axi_arready`` or code read       Read data loads at a read accept or at the end of
-                                         waiting                              a waiting code read.
 u_axi.u_cg_engine       clk_cfg   28     engine idle and a code access        Both starts of the code access engine need it.
                                          waiting
 u_ph_fifo.g_word[w].    clk_ts    25     write of word w                      The enable is the word's write select, and a word
@@ -480,6 +478,12 @@ Leaf gates for it, one for at most eight flops in place of a leaf buffer of
 the correlator's tree, were written and passed the trace comparison, but are
 not in release 1.3. They would put the correlator's latest flops at the top
 of its budget, and the measures above reached the power target without them.
+
+The AXI read data and address stay on ``clk_cfg``. A gate on them, enabled by
+``s_axi_arready``, made sign-off's gate-level simulation take the bench's
+``s_axi_arvalid`` of the same edge into the ``s_axi_arready`` flop, which
+Verilator then evaluates with the clock logic, and a read was lost (run r17).
+The gate saved about 0.1 mW.
 
 Every local gate has its test pin on ``scan_en``, so it is open in shift, and
 its enable is timed by the clock gating check at the gate in both modes and at

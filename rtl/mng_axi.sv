@@ -136,13 +136,13 @@ module mng_axi #(
 
   // Register file clocks
   //
-  // A write is accepted only while awready is high and a read only while arready
-  // is high, so these flops open the gates of the registers that load at an
-  // acceptance, and the slave's own ports stay out of the enables.
+  // A write is accepted only while awready is high, so that flop opens the gate of
+  // the registers that load at a write acceptance, and the slave's own ports stay
+  // out of the enables. The read data and address stay on clk: with arready in a
+  // gate enable, Verilator evaluates that flop with the clock logic, where it
+  // takes an arvalid driven at the same edge as the new value.
   logic write_clock_en;
   logic write_clk;
-  logic read_clock_en;
-  logic read_clk;
   logic engine_clock_en;
   logic engine_clk;
 
@@ -385,17 +385,8 @@ module mng_axi #(
     end
   end
 
-  // Read data and address, which load only at a read acceptance or as a code read ends
-  assign read_clock_en = s_axi_arready || code_read_wait || !rst_n;
-
-  mng_clock_gate u_cg_read (
-    .clk     (clk),
-    .enable  (read_clock_en),
-    .scan_en (scan_en),
-    .gclk    (read_clk)
-  );
-
-  always_ff @(posedge read_clk or negedge rst_n) begin
+  // Read data and address
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s_axi_rdata <= '0;
     end else if (read_accept) begin
@@ -409,7 +400,7 @@ module mng_axi #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge clk) begin
     if (read_accept) begin
       read_code_addr <= read_word[8:0];
     end
