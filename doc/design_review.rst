@@ -218,3 +218,19 @@ DR-34 low      Leaf gates on the record queue, ``PHOTONS`` and  The gated share 
                the AXI file would raise the gated share         gate, local gates below one included, and flops  release 1.3 layout
                without any change in regional gating.           behind local gates alone are reported apart.
 ===== ======== ================================================ ================================================ ===========================
+
+Found in the release 1.3 runs
+-----------------------------
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-35 medium   The AXI read data's gate was enabled by          The read data and address stay on ``clk_cfg``.   Sign-off's gate-level runs
+               ``s_axi_arready``. In sign-off's gate-level      The write gate keeps ``s_axi_awready`` in its    on the synthesized netlist
+               simulation Verilator then evaluates the          enable. The bench makes no write request on a    of the fix, and on trial
+               ``s_axi_arready`` flop with the clock logic and  clock edge, so it can't show the same race       r18's layout
+               takes the bench's ``s_axi_arvalid`` of the same  there, which is listed as a weakness.
+               edge, so a ``PHOTONS`` read after a reset was
+               lost on both netlists of trial r17, while the
+               RTL passed.
+===== ======== ================================================ ================================================ ===========================
