@@ -104,3 +104,16 @@ max = 5706
 [[goal]]
 figure = "power_mw"
 max = 33.4
+
+# Hand-off views of the release layout, committed beside their generators
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/mangerite_alt/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/mangerite_alt/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/mangerite_alt/views/*.sdc"

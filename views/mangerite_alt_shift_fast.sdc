@@ -34,45 +34,45 @@ set_timing_derate -late 1.05 -net_delay
 # and its late arrival for -max, derates included. Each input budget below adds that arrival at this
 # corner and each output budget subtracts it (ns):
 #   clock        mean   early    late  register
-#   clk_core   1.0589  1.0060  1.1119  u_seq.search_period[2]$_DFFE_PP_/CLK
-#   clk_cfg    1.0608  1.0078  1.1139  u_axi.int_epochs[10]$_DFFE_PN0P_/CLK
-#   clk_ts     0.2987  0.2838  0.3137  u_ph_fifo.u_sync_read_gray.stage1[2]$_DFF_PN0_/CLK
+#   clk_core   1.0615  1.0085  1.1146  u_corr.g_lane[22].u_lane.taps_sum[13]$_DFF_P_/CLK
+#   clk_cfg    1.0421  0.9900  1.0942  u_axi.window[3]$_DFFE_PN0P_/CLK
+#   clk_ts     0.4818  0.4577  0.5059  u_ph_fifo.store[69]$_DFF_P_/CLK
 
 # East record port
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.1119 [get_ports rec_ready]
-set_input_delay -clock clk_core -min 1.0060 [get_ports rec_ready]
-set_output_delay -clock clk_core -max 8.8881 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock clk_core -min -1.0060 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock clk_core -max 11.1146 [get_ports rec_ready]
+set_input_delay -clock clk_core -min 1.0085 [get_ports rec_ready]
+set_output_delay -clock clk_core -max 8.8854 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock clk_core -min -1.0085 [get_ports {rec_data[*] rec_valid}]
 
 # North AXI4-Lite port
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_cfg -max 11.1139 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_cfg -min 1.0078 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_cfg -max 8.8861 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_cfg -min -1.0078 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_input_delay -clock clk_cfg -max 11.0942 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_input_delay -clock clk_cfg -min 0.9900 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_output_delay -clock clk_cfg -max 8.9058 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_output_delay -clock clk_cfg -min -0.9900 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # West photon port
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0
-set_input_delay -clock clk_ts -max 10.3137 [get_ports {ph_epoch ph_time[*] ph_valid}]
-set_input_delay -clock clk_ts -min 0.2838 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -max 10.5059 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -min 0.4577 [get_ports {ph_epoch ph_time[*] ph_valid}]
 
 # Scan ports, each against its chain's clock
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.1119 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 1.0060 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 8.8881 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.0060 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_cfg -max 11.1139 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_cfg -min 1.0078 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_cfg -max 8.8861 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_cfg -min -1.0078 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_ts -max 10.3137 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_ts -min 0.2838 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_ts -max 9.6863 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_ts -min -0.2838 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -max 11.1146 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 1.0085 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 8.8854 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.0085 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 11.0942 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_cfg -min 0.9900 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_cfg -max 8.9058 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_cfg -min -0.9900 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_ts -max 10.5059 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_ts -min 0.4577 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_ts -max 9.4941 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_ts -min -0.4577 [get_ports {scan_out[9]}]
 
 # Resets. A zero input delay against each reset's own clock gives the first stage of its
 # synchronizer a clocked start, which the bound under the exceptions then replaces.
@@ -87,10 +87,10 @@ set_input_delay -clock clk_ts 0.0 [get_ports rst_ts_n]
 
 # The resets are asynchronous to every clock. In shift test_mode bypasses the synchronizers, so the
 # reset ports reach every asynchronous reset pin (the flops that synthesis names $_DFF_PN* and
-# $_DFFE_PN*) and the core reset flag in u_axi. Each wire is bounded to one clk_core period and has
-# no hold check.
-set_max_delay 50.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B}]
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B}]
+# $_DFFE_PN*), the core reset flag in u_axi and the enables of the local clock gates, which are
+# forced high in reset. Each wire is bounded to one clk_core period and has no hold check.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B *.u_cg_*.u_cell/GATE}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B *.u_cg_*.u_cell/GATE}]
 
 # clk_ts is asynchronous to clk_core and meets it only in the photon FIFO. The Gray write pointer
 # crosses into a two-stage synchronizer, and a stored word is read by clk_core only once that

@@ -34,45 +34,45 @@ set_timing_derate -late 1.05 -net_delay
 # and its late arrival for -max, derates included. Each input budget below adds that arrival at this
 # corner and each output budget subtracts it (ns):
 #   clock        mean   early    late  register
-#   clk_core   2.5383  2.4114  2.6652  u_corr.window[0][231]$_DFFE_PP_/CLK
-#   clk_cfg    2.5096  2.3840  2.6349  u_axi.code_read_wait$_DFFE_PN0P_/CLK
-#   clk_ts     0.7364  0.6996  0.7732  u_ph_fifo.store[7][19]$_DFFE_PP_/CLK
+#   clk_core   2.5445  2.4173  2.6717  u_corr.queue[0][83]$_DFFE_PP_/CLK
+#   clk_cfg    2.4769  2.3530  2.6007  u_axi.code_addr[3]$_DFFE_PP_/CLK
+#   clk_ts     1.2372  1.1733  1.2968  u_ph_fifo.store[261]$_DFF_P_/CLK
 
 # East record port
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 12.6652 [get_ports rec_ready]
-set_input_delay -clock clk_core -min 2.4114 [get_ports rec_ready]
-set_output_delay -clock clk_core -max 7.3348 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock clk_core -min -2.4114 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock clk_core -max 12.6717 [get_ports rec_ready]
+set_input_delay -clock clk_core -min 2.4173 [get_ports rec_ready]
+set_output_delay -clock clk_core -max 7.3283 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock clk_core -min -2.4173 [get_ports {rec_data[*] rec_valid}]
 
 # North AXI4-Lite port
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_cfg -max 12.6349 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_cfg -min 2.3840 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_cfg -max 7.3651 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_cfg -min -2.3840 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_input_delay -clock clk_cfg -max 12.6007 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_input_delay -clock clk_cfg -min 2.3530 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_output_delay -clock clk_cfg -max 7.3993 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_output_delay -clock clk_cfg -min -2.3530 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # West photon port
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0
-set_input_delay -clock clk_ts -max 10.7732 [get_ports {ph_epoch ph_time[*] ph_valid}]
-set_input_delay -clock clk_ts -min 0.6996 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -max 11.2968 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -min 1.1733 [get_ports {ph_epoch ph_time[*] ph_valid}]
 
 # Scan ports, each against its chain's clock
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 12.6652 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 2.4114 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 7.3348 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.4114 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_cfg -max 12.6349 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_cfg -min 2.3840 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_cfg -max 7.3651 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_cfg -min -2.3840 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_ts -max 10.7732 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_ts -min 0.6996 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_ts -max 9.2268 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_ts -min -0.6996 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -max 12.6717 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 2.4173 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 7.3283 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.4173 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 12.6007 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_cfg -min 2.3530 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_cfg -max 7.3993 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_cfg -min -2.3530 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_ts -max 11.2968 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_ts -min 1.1733 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_ts -max 8.7032 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_ts -min -1.1733 [get_ports {scan_out[9]}]
 
 # Resets. A zero input delay against each reset's own clock gives the first stage of its
 # synchronizer a clocked start, which the bound under the exceptions then replaces.
@@ -87,10 +87,10 @@ set_input_delay -clock clk_ts 0.0 [get_ports rst_ts_n]
 
 # The resets are asynchronous to every clock. In shift test_mode bypasses the synchronizers, so the
 # reset ports reach every asynchronous reset pin (the flops that synthesis names $_DFF_PN* and
-# $_DFFE_PN*) and the core reset flag in u_axi. Each wire is bounded to one clk_core period and has
-# no hold check.
-set_max_delay 50.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B}]
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B}]
+# $_DFFE_PN*), the core reset flag in u_axi and the enables of the local clock gates, which are
+# forced high in reset. Each wire is bounded to one clk_core period and has no hold check.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B *.u_cg_*.u_cell/GATE}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_ts_n}] -to [get_pins {u_rst_*.stage1*/D u_axi.core_down*/D *$_DFF_PN*/RESET_B *$_DFFE_PN*/RESET_B *.u_cg_*.u_cell/GATE}]
 
 # clk_ts is asynchronous to clk_core and meets it only in the photon FIFO. The Gray write pointer
 # crosses into a two-stage synchronizer, and a stored word is read by clk_core only once that
