@@ -28,6 +28,7 @@ r14    2a7cbe2      ECO trial, GDS        +0.256    0         +0.057    0       
 r15    a2ce80c      release, clean clone  +0.256    0         +0.057    0        0        820,657
 r16    a2ce80c      power breakdown       --        --        --        --       --       --
 r17    2f3f78b      GDS, sign-off 3 fail  +0.441    0         +0.077    0        0        794,130
+r18    07948db      GDS, sign-off 1 fail  +0.396    0         +0.058    0        0        record run
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -46,4 +47,5 @@ clean rebuild of release 1.1), ``r14-antenna.rst`` (the ECO's diodes on start
 nets, a trial on the same start) and ``r15-release.rst`` (release 1.2 from a
 clean checkout), ``r16-breakdown.rst`` (release 1.2's power by class, unit and
 load, and the ranked measures for release 1.3) and ``r17-trial.rst`` (the
-first full build of release 1.3, two clones side by side).
+first full build of release 1.3, two clones side by side) and
+``r18-trial.rst`` (the candidate with the read gate removed).
