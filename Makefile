@@ -73,7 +73,7 @@ $(B)/cts.stamp: STAGE_INPUTS = $(B)/placed.odb flow/cts.tcl flow/clock_trunk.tcl
 $(B)/cts.stamp: $(B)/placed.odb
 $(B)/route.stamp: STAGE_INPUTS = $(B)/cts.odb flow/route.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
 $(B)/route.stamp: $(B)/cts.odb
-$(B)/eco.stamp: STAGE_INPUTS = $(B)/route.odb flow/extract.tcl flow/extraction.tcl flow/eco.tcl flow/eco_report.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
+$(B)/eco.stamp: STAGE_INPUTS = $(B)/route.odb flow/extract.tcl flow/extraction.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco_electrical.tcl flow/eco_report.tcl flow/clock_balance.tcl flow/clock_query.tcl $(COMMON)
 $(B)/eco.stamp: $(B)/route.odb
 $(B)/finish.stamp: STAGE_INPUTS = $(B)/eco.odb flow/finish.tcl $(COMMON)
 $(B)/finish.stamp: $(B)/eco.odb
@@ -87,12 +87,19 @@ $(B)/route.odb: $(B)/route.stamp
 	@grep -E "^(worst slack|tns)|violations" $(B)/route.log | tail -6
 
 # Clock pads, then slew, capacitance and hold repair on the routed block's extracted
-# parasitics; a second extraction gives the figures of the result
+# parasitics; electrical rounds on the result's own extraction until no pin is over 90%
+# of a slew or capacitance limit; the last extraction gives the figures of the result
 $(B)/eco.odb: $(B)/eco.stamp
 	LAYOUT=$(B)/route.odb SPEF_PREFIX=$(B)/route $(OPENROAD) flow/extract.tcl > $(B)/extract.log 2>&1 || { tail -30 $(B)/extract.log; exit 1; }
 	$(OPENROAD) flow/eco.tcl > $(B)/eco.log 2>&1 || { tail -30 $(B)/eco.log; exit 1; }
 	@grep -E "^(Branch|Round|Clock ECO|ECO|Antenna round)" $(B)/eco.log
 	LAYOUT=$(B)/eco.odb SPEF_PREFIX=$(B)/eco $(OPENROAD) flow/extract.tcl > $(B)/eco_extract.log 2>&1 || { tail -30 $(B)/eco_extract.log; exit 1; }
+	for round in 1 2 3 4; do \
+	  ECO_ROUND=$$round $(OPENROAD) flow/eco_electrical.tcl > $(B)/eco_electrical_$$round.log 2>&1 || { tail -30 $(B)/eco_electrical_$$round.log; exit 1; }; \
+	  grep -E "^ECO electrical" $(B)/eco_electrical_$$round.log; \
+	  if grep -q "^ECO electrical round $$round: no pin" $(B)/eco_electrical_$$round.log; then break; fi; \
+	  LAYOUT=$(B)/eco.odb SPEF_PREFIX=$(B)/eco $(OPENROAD) flow/extract.tcl > $(B)/eco_extract.log 2>&1 || { tail -30 $(B)/eco_extract.log; exit 1; }; \
+	done
 	LAYOUT=$(B)/eco.odb SPEF_PREFIX=$(B)/eco $(OPENROAD) flow/eco_report.tcl > $(B)/eco_report.log 2>&1 || { tail -30 $(B)/eco_report.log; exit 1; }
 	@grep -E "^(worst slack|tns|max slew|max capacitance|max fanout|Worst)" $(B)/eco_report.log
 
