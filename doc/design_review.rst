@@ -233,4 +233,11 @@ DR-35 medium   The AXI read data's gate was enabled by          The read data an
                edge, so a ``PHOTONS`` read after a reset was
                lost on both netlists of trial r17, while the
                RTL passed.
+DR-36 medium   The ECO read slew and capacitance before its     An electrical round on the ECO's result, on its  Run r18's ECO result, and
+               last routes, and those routes can lengthen a     own extraction: each pin over 90% of a slew or   trial r19
+               net. On trial r18 the reroute for the SRAM       capacitance limit gets a stronger driver, its
+               diodes took ``u_code`` ``A_ADDR[0]`` from 38 to  net is routed again, and the next round reads
+               65 fF and 0.42 to 0.68 ns against the slow       the new extraction, up to three rounds; a
+               corner's 0.595 ns, and sign-off's electrical     fourth that still finds a pin stops the stage
+               check failed on three code memory pins.          (``flow/eco_electrical.tcl``).
 ===== ======== ================================================ ================================================ ===========================
