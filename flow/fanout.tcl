@@ -82,6 +82,10 @@ proc net_loads {net} {
 # Tie cells, one for each eight neighbouring loads. Every kit flop has a reset
 # pin, so each flop without a reset ties it high, and repair_tie_fanout gives
 # each load a tie cell of its own (about 6,000 cells) whatever its fanout limit.
+# An SRAM input gets a tie cell of its own, so that no wire joins two SRAM pins:
+# in trial r19 a tie net joined several of u_hist0_b2's BIST pins on Metal2, and
+# that piece with the macro's own Metal2 behind those pins read 231 against the
+# rule's 200 in the stricter antenna reading, with no diode on it.
 proc split_tie_net {tie} {
   set master [$tie getMaster]
   foreach iterm [$tie getITerms] {
@@ -89,10 +93,20 @@ proc split_tie_net {tie} {
       set net [$iterm getNet]
     }
   }
+  set cell_loads {}
+  set groups {}
+  foreach load [net_loads $net] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lassign [$load getAvgXY] found x y
+      lappend groups [list $x $y [list $load]]
+    } else {
+      lappend cell_loads $load
+    }
+  }
   set loads [net_loads $net]
   set count 0
-  # The span limit keeps a tie cell's wire short where it feeds a row of SRAM pins
-  foreach group [load_groups $loads 100.0] {
+  # The span limit keeps a tie cell's wire short where it feeds a row of cells
+  foreach group [concat [load_groups $cell_loads 100.0] $groups] {
     lassign $group x y iterms
     drive_group $master [$tie getName]_$count $x $y $iterms
     incr count

@@ -29,6 +29,7 @@ r15    a2ce80c      release, clean clone  +0.256    0         +0.057    0       
 r16    a2ce80c      power breakdown       --        --        --        --       --       --
 r17    2f3f78b      GDS, sign-off 3 fail  +0.441    0         +0.077    0        0        794,130
 r18    07948db      GDS, sign-off 1 fail  +0.396    0         +0.058    0        0        record run
+r19    65d4608      ECO on r18, record    +0.388    0         +0.059    0        0        796,077
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -48,4 +49,5 @@ nets, a trial on the same start) and ``r15-release.rst`` (release 1.2 from a
 clean checkout), ``r16-breakdown.rst`` (release 1.2's power by class, unit and
 load, and the ranked measures for release 1.3) and ``r17-trial.rst`` (the
 first full build of release 1.3, two clones side by side) and
-``r18-trial.rst`` (the candidate with the read gate removed).
+``r18-trial.rst`` (the candidate with the read gate removed) and
+``r19-trial.rst`` (the ECO's electrical rounds on r18's routed database).
