@@ -30,6 +30,7 @@ r16    a2ce80c      power breakdown       --        --        --        --      
 r17    2f3f78b      GDS, sign-off 3 fail  +0.441    0         +0.077    0        0        794,130
 r18    07948db      GDS, sign-off 1 fail  +0.396    0         +0.058    0        0        record run
 r19    65d4608      ECO on r18, record    +0.388    0         +0.059    0        0        796,077
+r20    9292a34      release, stopped      --        --        --        --       --       stopped in routing
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),

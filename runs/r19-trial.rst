@@ -75,5 +75,31 @@ Every other check passed:
 Power is 22.78 mW, against 22.44 mW in trial r17 and 37.10 mW in release
 1.2. The 44,846 placed cells cover 796,077 um2 (52.8%).
 
-Not run in this record run: the kit's extra DRC rules and the own checks of
-``make signoff``. Both run in the release run.
+Own checks on this layout
+-------------------------
+
+The own checks and self-tests of ``make signoff`` then ran one after another
+on this layout (12:22 to 12:54 UTC). All passed except one:
+
+- ``antenna-strict`` failed with 12 markers on 2 gate shapes, worst ratio
+  231.3 on Metal2 inside ``u_hist0_b2`` (at 1,422.73, 177 um), against the
+  check's 200. The gate's Metal2 piece, merged from the layout, covers
+  46.3 um2, from inside the macro up to y = 245.0 um. It joins the macro's
+  own Metal2 behind several BIST inputs with the Metal2 of tie net
+  ``_62922__28_net``, on which one ``sg13g2_tielo`` drives several BIST and
+  enable pins of that macro. The ECO gives diodes only to SRAM inputs that
+  logic drives, so that piece had none. Trial r18's route of the same nets
+  is the same, so the fault came with the routing of r18, not with the
+  electrical rounds. Trial r17's routing passed (0 markers).
+
+The kit's extra DRC rules did not run on this layout.
+
+Run r20, the first release attempt
+----------------------------------
+
+A clean clone of commit 9292a34 ran ``make signoff`` from 12:22 UTC, beside
+the own checks above. Its synthesis, placed and clock-tree databases equalled
+trial r18's byte for byte. It was stopped during routing once
+``antenna-strict`` had failed on trial r19's layout, which the release would
+have rebuilt. Commit c545f2e gives each SRAM input that a tie cell drives a
+tie cell of its own (``flow/fanout.tcl``), so that no wire joins two SRAM pins.
