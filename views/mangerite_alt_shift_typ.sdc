@@ -34,45 +34,45 @@ set_timing_derate -late 1.05 -net_delay
 # and its late arrival for -max, derates included. Each input budget below adds that arrival at this
 # corner and each output budget subtracts it (ns):
 #   clock        mean   early    late  register
-#   clk_core   1.5974  1.5175  1.6773  u_corr.g_lane[15].u_lane.acc_low[10]$_DFF_P_/CLK
-#   clk_cfg    1.5528  1.4758  1.6311  u_axi.int_epochs[8]$_DFFE_PN0P_/CLK
-#   clk_ts     0.7592  0.7207  0.7966  u_ph_fifo.store[261]$_DFF_P_/CLK
+#   clk_core   1.6103  1.5298  1.6908  u_corr.g_lane[22].u_lane.acc_high[9]$_SDFF_PP0_/CLK
+#   clk_cfg    1.5421  1.4682  1.6228  u_axi.min_excess[22]$_DFFE_PN0P_/CLK
+#   clk_ts     0.7589  0.7212  0.7971  u_ph_fifo.store[165]$_DFF_P_/CLK
 
 # East record port
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.6773 [get_ports rec_ready]
-set_input_delay -clock clk_core -min 1.5175 [get_ports rec_ready]
-set_output_delay -clock clk_core -max 8.3227 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock clk_core -min -1.5175 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock clk_core -max 11.6908 [get_ports rec_ready]
+set_input_delay -clock clk_core -min 1.5298 [get_ports rec_ready]
+set_output_delay -clock clk_core -max 8.3092 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock clk_core -min -1.5298 [get_ports {rec_data[*] rec_valid}]
 
 # North AXI4-Lite port
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_cfg -max 11.6311 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_cfg -min 1.4758 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_cfg -max 8.3689 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_cfg -min -1.4758 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_input_delay -clock clk_cfg -max 11.6228 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_input_delay -clock clk_cfg -min 1.4682 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_output_delay -clock clk_cfg -max 8.3772 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_output_delay -clock clk_cfg -min -1.4682 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # West photon port
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0
-set_input_delay -clock clk_ts -max 10.7966 [get_ports {ph_epoch ph_time[*] ph_valid}]
-set_input_delay -clock clk_ts -min 0.7207 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -max 10.7971 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -min 0.7212 [get_ports {ph_epoch ph_time[*] ph_valid}]
 
 # Scan ports, each against its chain's clock
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.6773 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 1.5175 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 8.3227 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.5175 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_cfg -max 11.6311 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_cfg -min 1.4758 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_cfg -max 8.3689 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_cfg -min -1.4758 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_ts -max 10.7966 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_ts -min 0.7207 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_ts -max 9.2034 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_ts -min -0.7207 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -max 11.6908 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 1.5298 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 8.3092 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.5298 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 11.6228 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_cfg -min 1.4682 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_cfg -max 8.3772 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_cfg -min -1.4682 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_ts -max 10.7971 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_ts -min 0.7212 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_ts -max 9.2029 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_ts -min -0.7212 [get_ports {scan_out[9]}]
 
 # Resets. A zero input delay against each reset's own clock gives the first stage of its
 # synchronizer a clocked start, which the bound under the exceptions then replaces.
