@@ -31,6 +31,7 @@ r17    2f3f78b      GDS, sign-off 3 fail  +0.441    0         +0.077    0       
 r18    07948db      GDS, sign-off 1 fail  +0.396    0         +0.058    0        0        record run
 r19    65d4608      ECO on r18, record    +0.388    0         +0.059    0        0        796,077
 r20    9292a34      release, stopped      --        --        --        --       --       stopped in routing
+r21    c545f2e      GDS, record 1 fail    +0.424    0         +0.070    0        0        803,291
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -51,4 +52,6 @@ clean checkout), ``r16-breakdown.rst`` (release 1.2's power by class, unit and
 load, and the ranked measures for release 1.3) and ``r17-trial.rst`` (the
 first full build of release 1.3, two clones side by side) and
 ``r18-trial.rst`` (the candidate with the read gate removed) and
-``r19-trial.rst`` (the ECO's electrical rounds on r18's routed database).
+``r19-trial.rst`` (the ECO's electrical rounds on r18's routed database, and
+the stopped release attempt r20) and ``r21-trial.rst`` (a tie cell for each
+SRAM input).
