@@ -5,10 +5,10 @@ Mangerite-ALT is the coded photon-counting altimeter processor of one lidar
 beam, a flat IHP SG13G2 block that the chip places three times, each between
 its beam's timestamp front end (west) and the science formatter (east). These
 notes give the chip team what it needs to place, feed, clock and test the
-block. Every figure names the run whose layout it comes from. Release 1.2
-adds the ``PHOTONS`` register as an ECO on release 1.1's routed layout, and
-the ECO layout of release run r15 is the one handed over. Its pins, outline, supply
-straps and LEF are those of release 1.1.
+block. Every figure names the run whose layout it comes from. Release 1.3 is
+a full implementation with local clock gates, and the layout of release run
+r22 is the one handed over. Its pins, outline, supply straps and LEF are
+those of releases 1.1 and 1.2.
 
 Pins
 ----
@@ -45,9 +45,10 @@ The static IR drop analysis of sign-off feeds the block at exactly these
 crossings (252 points on each net), so what it measures is the
 block's own share of the drop. The drops of the block and of the chip's grid
 add, and together they must stay within the specification's 2.5% per rail.
-In run r15 the block drew 37.1 mW at the typical corner in the functional
-workload and its own drop was 0.046% per rail, which leaves 2.45% per rail for
-the chip's grid from its supply to the crossings. Other strap heights or a
+In run r22 the block drew 22.77 mW at the typical corner in the functional
+workload (release 1.2: 37.10 mW in run r15), and its own drop was 0.041% on VDD
+and 0.039% on VSS. That leaves 2.45% per rail for the chip's grid from its
+supply to the crossings. Other strap heights or a
 wider pitch would raise the block's share, and the analysis must then be run
 again with the new feed points.
 
@@ -128,10 +129,10 @@ late and early, to the table within 1 ps, which is the table's rounding.
 
 ``make check-clocks`` judges the specification's insertion window with the
 SDC's sg13g2_buf_4 driving each clock port, as sign-off times the block, so
-it reads the driver's own delay on top of the table. On the layout of run r15
-at the slow corner this is 0.050 ns for ``clk_core``, 0.051 ns for
-``clk_cfg`` and 0.085 ns for ``clk_ts``. The earliest ``clk_core`` flop is at
-2.310 ns in the table and at 2.360 ns in ``make check-clocks``, and the
+it reads the driver's own delay on top of the table. On the layout of run r22
+at the slow corner this is 0.049 ns for ``clk_core``, 0.049 ns for
+``clk_cfg`` and 0.118 ns for ``clk_ts``. The earliest ``clk_core`` flop is at
+2.311 ns in the table and at 2.360 ns in ``make check-clocks``, and the
 specification's 2.3 ns applies to the second, with the driver. The offset is nearly the same at every sink of a
 clock, so the skew is unchanged to 1 ps. In the block's own constraints the
 port budgets count from the clock edge at one of our registers, so they are
@@ -165,8 +166,8 @@ Ports                            Clock     Input (ns)     Output (ns)    Counted
 ``scan_in``, ``scan_out`` 9      clk_ts    0 to 5.00      0 to 5.00      the mean ``clk_ts`` arrival
 ================================ ========= ============== ============== ======================================
 
-For example, at the slow corner of run r15 a ``clk_core`` edge reaches our
-flops at 2.538 ns on average after the edge at the driver's input, and the formatter's registers must be clocked at
+For example, at the slow corner of run r22 a ``clk_core`` edge reaches our
+flops at 2.568 ns on average after the edge at the driver's input, and the formatter's registers must be clocked at
 that time too. ``rec_data`` must then reach our pin within 8.70 - 3.9 - 0.261
 = 4.54 ns of that edge, and the path on to the formatter's register has the
 remaining 3.9 ns. The scan ports carry no data in functional use, so they get
@@ -207,27 +208,26 @@ The block has ten scan chains of the kit's scan flops, stitched by placement.
 Each chain runs on one clock:
 
 ===== ========= ============================
-Chain Clock     Flops (run r15)
+Chain Clock     Flops (run r22)
 ===== ========= ============================
-0     clk_core  706
-1     clk_core  700
-2     clk_core  703
-3     clk_core  763
-4     clk_core  731
-5     clk_core  700
-6     clk_core  700
-7     clk_core  694
+0     clk_core  718
+1     clk_core  712
+2     clk_core  713
+3     clk_core  712
+4     clk_core  712
+5     clk_core  712
+6     clk_core  712
+7     clk_core  707
 8     clk_cfg   197
 9     clk_ts    447
 ===== ========= ============================
 
 All chain ports are on the north edge, chain 9 included, although its clock
 enters from the west. In shift ``scan_en`` is 1, which makes the flops take
-scan data and holds the five regional clock gates open, and ``test_mode`` is
+scan data and holds the five regional and all local clock gates open, and ``test_mode`` is
 1, which bypasses every reset synchronizer so that the tester controls the
-resets directly. The tester holds the resets inactive during shift. The 96
-flops of release 1.2 joined chains 2, 3 and 4, the nearest ``clk_core``
-chains. The longest chain needs 763 shift cycles, 38.2 us at 20 MHz. In functional use both
+resets directly. The tester holds the resets inactive during shift. The
+longest chain needs 718 shift cycles, 35.9 us at 20 MHz. In functional use both
 ``scan_en`` and ``test_mode`` must be held at 0.
 
 Shift writes random data into every SRAM, because the gates are open and the
@@ -238,8 +238,8 @@ SRAM test pins
 --------------
 
 The nine SRAMs have no test port at the block's pins. Their BIST inputs are
-tied inactive inside the block and their A_DLY and B_DLY pins are tied high,
-so the chip can't run the SRAMs' BIST. The code memory can be written and
+tied inactive inside the block, each by a tie cell of its own, and their
+A_DLY and B_DLY pins are tied high, so the chip can't run the SRAMs' BIST. The code memory can be written and
 read back over AXI.
 
 Views
@@ -247,7 +247,7 @@ Views
 
 ``make views`` builds the hand-off views from the final layout into
 ``build/mangerite_alt/views/``. The committed ones in ``views/`` are release
-1.2's, from the ECO layout of its commit a2ce80c:
+1.3's, from the layout of its commit e23b02d:
 
 ======================= ==================================================
 View                    Variants

@@ -614,10 +614,12 @@ top balances its neighbours to that mean.
 Status
 ------
 
-Release 1.2 is commit a2ce80c, signed off by its release run r15. It added
-``PHOTONS`` as an ECO on release 1.1's routed database. Its change of the RTL,
-model and bench is now merged into ``rtl/``, ``model/`` and ``tb/``, and the
-RTL freeze of commit 0c6641b is lifted for the power recovery of release 1.3
-only. Every RTL change until that release names its reason, and the RTL is
-frozen again at the release commit. Release 1.1 is commit 4ffc436, signed off
+Release 1.3 is commit e23b02d, signed off by its release run r22. It is a
+full implementation of the RTL with the local clock gates of section "Clock
+gating and power", and draws 22.77 mW on release 1.2's workload against
+37.10 mW. The RTL is frozen at that commit: a later change of ``rtl/`` needs
+an issue that names its reason. Release 1.2 is commit a2ce80c, signed off by
+its release run r15. It added ``PHOTONS`` as an ECO on release 1.1's routed
+database, and its change of the RTL, model and bench is merged into
+``rtl/``, ``model/`` and ``tb/``. Release 1.1 is commit 4ffc436, signed off
 by its release run r12. Release 1.0 (commit dba0fe8, run r10) came before it.

@@ -32,6 +32,7 @@ r18    07948db      GDS, sign-off 1 fail  +0.396    0         +0.058    0       
 r19    65d4608      ECO on r18, record    +0.388    0         +0.059    0        0        796,077
 r20    9292a34      release, stopped      --        --        --        --       --       stopped in routing
 r21    c545f2e      GDS, record 1 fail    +0.424    0         +0.070    0        0        803,291
+r22    e23b02d      release, clean clone  +0.424    0         +0.070    0        0        803,291
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -54,4 +55,5 @@ first full build of release 1.3, two clones side by side) and
 ``r18-trial.rst`` (the candidate with the read gate removed) and
 ``r19-trial.rst`` (the ECO's electrical rounds on r18's routed database, and
 the stopped release attempt r20) and ``r21-trial.rst`` (a tie cell for each
-SRAM input).
+SRAM input) and ``r22-release.rst`` (release 1.3 from a clean checkout, with
+release 1.2 beside it).
