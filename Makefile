@@ -18,7 +18,7 @@ KLAYOUT := klayout -zz
 B := $(BUILD_DIR)
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-COMMON := flow/settings.tcl flow/load.tcl constraints/$(DESIGN).sdc
+COMMON := flow/settings.tcl flow/load.tcl flow/spare_lib.tcl constraints/$(DESIGN).sdc
 
 .PHONY: all synth floorplan pdn place cts route eco finish gds signoff supply-sources layout-image ci-flow check-floorplan check-floorplan-selftest ci clean FORCE
 .DELETE_ON_ERROR:
@@ -52,7 +52,7 @@ $(B)/floorplan.stamp: STAGE_INPUTS = $(B)/synth.v flow/floorplan.tcl $(COMMON)
 $(B)/floorplan.stamp: $(B)/synth.v
 $(B)/pdn.stamp: STAGE_INPUTS = $(B)/floorplan.odb flow/pdn.tcl $(COMMON)
 $(B)/pdn.stamp: $(B)/floorplan.odb
-$(B)/place.stamp: STAGE_INPUTS = $(B)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/fanout.tcl flow/layout_image.py $(COMMON)
+$(B)/place.stamp: STAGE_INPUTS = $(B)/pdn.odb flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/fanout.tcl flow/layout_image.py $(COMMON)
 $(B)/place.stamp: $(B)/pdn.odb
 
 $(B)/floorplan.odb: $(B)/floorplan.stamp

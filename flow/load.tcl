@@ -1,6 +1,7 @@
 # Views, threads and the checks that every stage repeats
 
 set_thread_count $::env(NUM_THREADS)
+source $flow_dir/spare_lib.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -46,13 +47,41 @@ proc check_supplies {} {
   puts "Supply pins: all connected"
 }
 
+# Spare flops have their clock pins tied low, so their unclocked pins are left out, each
+# only once spare_fault finds it a true spare
 proc check_constrained {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set log [utl::teeStringEnd]
-  if {[regexp -line {^Warning: There (is|are) \d+ (unconstrained endpoint|register|unclocked|combinational loop|generated clock|pins? with multiple clocks)} $log]} {
+  set block [ord::get_db_block]
+  set failed 0
+  set spare_pins 0
+  set list ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Warning: There (is|are) \d+ (unconstrained endpoint|register|unclocked|combinational loop|generated clock|pins? with multiple clocks)} $line -> verb what]} {
+      set list $what
+      if {$what ne "unclocked"} {
+        set failed 1
+      }
+    } elseif {$list eq "unclocked" && [regexp {^\s+(\S+)/CLK$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [is_spare $inst]} {
+        incr spare_pins
+      } else {
+        puts "Unclocked register pin $name/CLK is not a spare's"
+        set failed 1
+      }
+    } elseif {$list eq "unclocked" && [regexp {^\s+\S} $line]} {
+      puts "Unread line in the unclocked register list: $line"
+      set failed 1
+    } elseif {![regexp {^\s} $line]} {
+      set list ""
+    }
+  }
+  if {$failed} {
     utl::error FLW 4 "timing is not fully constrained (see above)"
   }
+  puts "Constraints: every endpoint constrained, $spare_pins unclocked pins of spare flops left out"
 }
 
 proc um {value} { ord::microns_to_dbu $value }

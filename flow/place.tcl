@@ -70,13 +70,14 @@ foreach macro $macros {
 # Global placement. Timing-driven mode is left off, as it stalls on this kit once scan flops are in.
 global_placement -density $place_density
 write_checkpoint gpl
+source $flow_dir/spares.tcl
 
 # A flop at the far end of a two-pin or three-pin net from its logic goes beside that
 # logic, so that its Q, with a whole cycle, carries the long wire instead. Run r09's
 # placement had u_rec.dropped 590 um from its D driver, midway to the counter that its
 # Q feeds, and its worst setup path spent 0.93 ns in that driver's stage.
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {![[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED" || [spare_named $inst]} continue
   set data [$inst findITerm D]
   if {$data eq "NULL" || [$data getNet] eq "NULL" || [llength [[$data getNet] getITerms]] > 3} continue
   set driver ""
@@ -148,7 +149,7 @@ check_constrained
 # Tie cells and the scan enable tree
 source $flow_dir/fanout.tcl
 foreach tie [[ord::get_db_block] getInsts] {
-  if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+  if {[string match sg13g2_tie* [[$tie getMaster] getName]] && ![spare_named $tie]} {
     split_tie_net $tie
   }
 }
@@ -166,6 +167,11 @@ estimate_parasitics -placement
 repair_timing -setup -verbose
 global_connect
 detailed_placement
+
+# Spares are held where they were legalized, so that no later step moves them
+foreach inst [spare_cells $block] {
+  $inst setPlacementStatus FIRM
+}
 
 # Cells are mirrored where that shortens their nets, as optimize_mirroring does. That
 # command of OpenROAD 26Q2 visits nets of equal HPWL in heap-address order, so two runs

@@ -97,6 +97,16 @@ proc pair_synchronizers {chain} {
   return $ordered
 }
 
+# Spare flops stay off the chains until a fix uses one, and a cell named as a spare
+# that is not one stops the stitching
+set spare_flops 0
+foreach inst [spare_cells $block] {
+  if {[[$inst getMaster] isSequential]} {
+    incr spare_flops
+  }
+}
+puts "Scan: $spare_flops spare flops left off the chains"
+
 # Scan flops by clock. A synchronizer's second stage is left out, because it joins
 # whichever chain its first stage falls in.
 set second_stages {}
@@ -107,7 +117,7 @@ foreach inst [$block getInsts] {
 }
 set by_clock [dict create clk_core {} clk_cfg {} clk_ts {}]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $second_stages $inst]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [dict exists $second_stages $inst] || [spare_named $inst]} continue
   set clock [clock_source $inst]
   if {![dict exists $by_clock $clock]} {
     utl::error FLW 43 "scan flop [$inst getName] on unknown clock $clock"

@@ -78,6 +78,12 @@ set place_density 0.62
 # A flop farther than this from the only logic that drives its D moves beside it; three
 # flops of run r09's global placement lay 490 to 770 um away, the next 390 um
 set far_register_distance 450.0
+# Spare groups: lattice pitch, outer rows a fraction of a pitch inside the band, end
+# groups of the offset rows this far from the core edge, and the reach to every flop
+set spare_pitch 210.0
+set spare_row_inset 0.25
+set spare_edge_inset 15.0
+set spare_reach 150.0
 
 # The kit's fanout limit, which binds the clock nets too
 set max_fanout 8
