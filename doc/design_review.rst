@@ -241,3 +241,38 @@ DR-36 medium   The ECO read slew and capacitance before its     An electrical ro
                corner's 0.595 ns, and sign-off's electrical     fourth that still finds a pin stops the stage
                check failed on three code memory pins.          (``flow/eco_electrical.tcl``).
 ===== ======== ================================================ ================================================ ===========================
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for spare cells and the fill measurement was reviewed before its work
+began, against the released specification, the integration notes, the flow
+scripts and the sign-off command's help. No flow was run for it.
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+SP-1  high     Spare scan flops have their clock pins tied low, Scan stitching, the unclocked register check and ``spares-selftest``,
+               so scan stitching finds no clock behind them,    the floorplan check's chain count leave out the  ``check-floorplan-selftest``
+               the constraint check stops on about 100          spares, each only once ``spare_fault`` finds the and ``make ci`` through
+               unclocked register pins, and the floorplan       cell a true spare. The spares stay scan flops,   placement
+               check fails because they are on no chain.        so a used one can join a chain in metal.
+SP-2  high     The AXI write gate is enabled by                 The bench drives write requests on the clock     ``axi_edge`` in sign-off's
+               ``s_axi_awready``, the structure that lost a     edge. A lost write takes ``s_axi_awready`` out   gate-level runs, and the
+               read in trial r17's gate-level runs (DR-35).     of the enable, with the failing run as reason.   trace comparison
+SP-3  medium   The kit's fill scripts fill only inside a seal   The fill goes into a copy of the final database  ``fill-measure`` and its
+               ring, which the block lacks, and the flow's      (``density_fill`` with the flow platform's       self-test
+               extraction reads the database, so a fill in the  rules), and the stage fails unless the
+               GDS would read no change. Insertion delay has    extracted capacitance rises. Insertion delay,
+               only 56 ps left under 2.7 ns.                    skew, the gate band and the Liberty port
+                                                                latencies are reported with fill too.
+SP-4  medium   A group of 14 cells is about 249 um2, so 8,000   About 50 groups on a lattice of about 210 um     ``check-spares`` on the
+               um2 gives 32 groups, which reach 156 um at best  pitch over the whole band, about 14,000 um2,     placed and final databases,
+               against the 150 um asked, and groups spread by   final utilization at most 53.6%, and a check of  and its self-test
+               cell count leave about two for the SRAM read     the largest flop-to-group distance.
+               register strips.
+SP-5  medium   A metal-only fix adds no cell, yet a used spare  Each group also holds a 0.7 ns delay cell and    The spare table in the
+               flop beside a scan or SRAM path needs hold delay two antenna diodes.                              specification
+               (up to 1.0 ns into an SRAM input) and a spare
+               input 150 um from its driver can need a diode.
+===== ======== ================================================ ================================================ ===========================

@@ -559,6 +559,82 @@ Metal4 supply pins) and vertical TopMetal1 straps, which carry the block's
 supply pins. VDDARRAY! joins VDD. Signals stay on Metal1 to Metal5, and
 TopMetal2 is left to the chip.
 
+Spare cells
+-----------
+
+The base layers carry 52 groups of spare cells, so that a functional fix of
+about 20 gates and 4 flops can later be made in the metal layers alone. A
+group is 20 cells and 286.7 um2, and the 52 groups take 1,040 cells and
+14,907 um2, 0.51% of the core.
+
+============ ======================== ===== ==========================================
+Kind         Cell                     Count Inputs
+============ ======================== ===== ==========================================
+flop         sg13g2_sdfrbpq_1         2     D, SCD, SCE and CLK low, RESET_B high
+nand2        sg13g2_nand2_1           2     low
+nor2         sg13g2_nor2_1            2     low
+inv          sg13g2_inv_1             2     low
+aoi21        sg13g2_a21oi_1           1     low
+xor2         sg13g2_xor2_1            1     low
+mux2         sg13g2_mux2_1            1     low
+buf4         sg13g2_buf_4             1     low
+delay        sg13g2_dlygate4sd3_1     1     low (0.7 ns at the slow corner)
+diode        sg13g2_antennanp         2     pin open
+tiehi        sg13g2_tiehi             1     drives the two RESET_B pins
+tielo        sg13g2_tielo             4     eight, eight, eight and four loads
+============ ======================== ===== ==========================================
+
+Every output is open, and no tie net leaves its group. A group needs four
+tie-low cells because the kit's fanout limit of 8 binds tie nets too. A cell is
+named ``spare_<unit>_<group>_<kind>_<index>`` (for example
+``spare_corr_07_nand2_1``), where the unit is the one with most flops within
+150 um of the group's site and the group number runs over the lattice from
+south-west to north-east.
+
+============ ====== ==========
+Unit         Groups Area (um2)
+============ ====== ==========
+corr         25     7,167
+sf           7      2,007
+fifo         6      1,720
+hist0        5      1,433
+rec          4      1,147
+seq          3      860
+fold         2      573
+============ ====== ==========
+
+The sites lie on a staggered lattice over the middle band. Five rows run
+208.7 um apart, the outer two a quarter pitch inside the band. Even rows hold
+ten groups at the centres of equal columns (209.8 um apart), and odd rows
+eleven, from 15 um inside each core edge at 206.8 um. Every point of the band
+is then within about 131 um of a site, against the 150 um that a fix may have
+to reach. The SRAM read registers sit at the band's edges and are covered
+too. ``check-spares`` measures the largest distance from a flop of the design
+to the centre of its nearest group on the placed and the final database.
+
+The groups are created after global placement (``flow/spares.tcl``) and
+legalized with the design. Once legal, every spare is FIRM, and the gates and
+tie cells are dont_touch, so that no later placement, repair, tree, antenna or
+ECO step moves, resizes or reuses one. The flops are left without dont_touch,
+because the tree builder stops on a held flop. ``check-spares`` lists every
+spare by name, master and place on both databases and fails on any
+difference. The spare flops are on no clock net and no chain, so scan
+stitching, the unclocked register check, the floorplan check's chain count and
+``check-clocks`` leave them out, each only after ``spare_fault`` in
+``flow/spare_lib.tcl`` has found the cell a true spare.
+
+A metal-only fix uses a spare as follows. Each input that the fix needs is cut
+from its tie net and joined to the new net, and the tie cell keeps its other
+loads. A flop's CLK joins the leaf net of the local clock tree that serves the
+flops it works with, within that buffer's fanout of 8, and its RESET_B joins
+the domain's reset net or stays tied high. A flop that must be scanned is put
+into the chain of its clock between two neighbouring chain flops (SCD from the
+one before, Q to the SCD of the one after, SCE on the nearest ``scan_en``
+buffer). Where a new path is short for hold, as into an SRAM input (up to
+1.0 ns at the slow corner) or on a chain, the group's delay cell goes in front
+of the input. A new wire that reaches over 90% of the antenna rule gets one
+of the group's diodes on the gate's net.
+
 Key margins
 -----------
 

@@ -154,12 +154,16 @@ foreach site $sites {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    if {![$master isSequential]} {
-      $inst setDoNotTouch 1
-    }
     incr x [$master getWidth]
     incr spare_count
     set spare_area [expr {$spare_area + [dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+  }
+}
+# global_connect passes over dont_touch cells, so the gates are held once they have supplies
+global_connect
+foreach inst [spare_cells $block] {
+  if {![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
   }
 }
 puts [format "Spares: %d groups, %d cells, %.0f um2, rows %.1f um apart" [llength $sites] $spare_count $spare_area [dbu [expr {int($row_pitch)}]]]
