@@ -300,6 +300,6 @@ photons-saturation-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	done < tests/cases/photons_no_saturation.expected
 	@echo "photons-saturation-selftest: the wrapping count was caught"
 
-# Congestion map of the global route, trunk figures, pin map, hand-off views and the
-# floorplan picture
-include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk
+# Congestion map of the global route, trunk figures, pin map, hand-off views, the
+# floorplan picture and the fill measurement
+include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk flow/fill.mk
