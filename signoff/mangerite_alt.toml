@@ -5,9 +5,13 @@ design = "design.json"
 # clk_cfg comes from the same root as clk_core at half its rate, rising edges aligned at the ports
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The database to judge; -D layout=filled times the filled copy of the fill measurement
+[vars]
+layout = "final"
+
 [files]
 synth = "build/mangerite_alt/synth.v"
-odb = "build/mangerite_alt/final.odb"
+odb = "build/mangerite_alt/$layout.odb"
 gds = "build/mangerite_alt/final.gds"
 
 # One SDC for both modes; it reads SIGNOFF_MODE
