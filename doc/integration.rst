@@ -71,26 +71,58 @@ Metal5 over the whole outline for routing only, so it does not keep fill out.
 The block has no fill keep-out shapes, and its fill may also go over the
 SRAMs.
 
-The kit's density deck on the block's own GDS of run r09 (``run_drc.py
---density_only``, 6 minutes) found no layer over a maximum and these layers
-under their minimums:
+The kit's density deck (``run_drc.py --density_only``) on the block's GDS of
+the r22 layout found no layer over a maximum, and GatPoly (23.6% against
+15%) already meets its rule. The other layers are under their minimums.
+Beside them are the figures of a filled copy of the same layout, with the
+flow platform's fill on Metal1 to Metal5 and TopMetal1 (see below):
 
-============ ========== =========== ===============================
-Layer        Block      Global min  Lowest 800 um window (min 25%)
-============ ========== =========== ===============================
-Activ        33.4%      35%         31.9%
-Metal1       25.5%      35%         21.1%
-Metal2       14.4%      35%         6.0%
-Metal3       18.4%      35%         9.2%
-Metal4       14.5%      35%         3.8%
-Metal5       12.9%      35%         8.2%
-TopMetal1    10.4%      25%
-============ ========== =========== ===============================
+============ ========== ========= =========== ===============================
+Layer        Global min Block     Filled copy Lowest 800 um window (min 25%)
+============ ========== ========= =========== ===============================
+Activ        35%        33.2%     33.2%       passes
+Metal1       35%        25.3%     26.8%       20.6%, filled 21.1%
+Metal2       35%        14.6%     25.0%       6.1%, filled 14.3%
+Metal3       35%        18.4%     29.0%       8.7%, filled 18.2%
+Metal4       35%        14.5%     30.5%       3.7%, filled 19.2%
+Metal5       35%        12.9%     32.3%       8.3%, filled 24.6%
+TopMetal1    25%        10.4%     39.9%
+TopMetal2    25%        0%        0%
+============ ========== ========= =========== ===============================
 
-GatPoly (23.6% against 15%) already meets its rule. Note that the block was
-signed off without fill. Fill adds capacitance to our wires, and the setup and
-hold margins of the sign-off run are what it may take. Its effect was not
-measured.
+Fill adds capacitance to our wires. We measured what it takes on the r22
+layout (``make fill-measure``) by putting the flow platform's fill
+(``density_fill`` with its rules) into a copy of the final database. The
+extraction does not read fill objects, so the copy holds the fill shapes as
+a grounded net, which both the flow's extraction and the sign-off command
+see. The total wire capacitance rose by 4.5% (418.9 to 437.9 pF at the slow
+corner). The sign-off command timed the copy in both modes at every corner,
+and the clock figures are the project's clock check at the slow corner:
+
+================================ ================ ================ ==========
+Figure (ns)                      Without fill     With fill        Target
+================================ ================ ================ ==========
+Setup, slow corner               +0.424           +0.399           0 or more
+Hold, fast corner                +0.070           +0.076           0 or more
+Hold, slow corner                +0.247           +0.217           0 or more
+``clk_core`` insertion           2.360 to 2.644   2.384 to 2.687   2.3 to 2.7
+``clk_core`` skew                0.284            0.304            0.6
+``clk_ts`` insertion             1.054 to 1.416   1.086 to 1.475   2.7
+Gate band                        0.152            0.158            0.3
+================================ ================ ================ ==========
+
+So fill takes 24 ps of setup slack and leaves 13 ps of ``clk_core``
+insertion under 2.7 ns. The Liberty views are of the block without fill.
+With fill, their clock tree paths grow by up to 43 ps at the slow corner
+(``clk_core`` 2.594 to 2.638 ns at its latest pin, ``clk_ts`` 1.297 to
+1.339 ns), 21 ps at the typical and 13 ps at the fast corner, and the top
+should allow for that in its clock balance. Every target still holds, so
+nothing here calls for fill in the block's own GDS.
+
+Note that the figures are an estimate, not a bound. Grounded fill reads more
+capacitance than the chip's floating fill. But the platform's rules leave
+Metal1 to Metal5 under the kit's 35%, so the chip's fill will put more metal
+over the block than the copy holds.
 
 Clocks
 ------

@@ -56,4 +56,5 @@ first full build of release 1.3, two clones side by side) and
 ``r19-trial.rst`` (the ECO's electrical rounds on r18's routed database, and
 the stopped release attempt r20) and ``r21-trial.rst`` (a tie cell for each
 SRAM input) and ``r22-release.rst`` (release 1.3 from a clean checkout, with
-release 1.2 beside it).
+release 1.2 beside it) and ``r22-fill.rst`` (fill's effect on the r22
+layout, measured on a filled copy of its database).
