@@ -2164,6 +2164,269 @@ module mangerite_alt_tb;
     end
   endtask
 
+  // Requests driven on the clk_cfg edge
+  //
+  // These requests change at the rising edge itself rather than 1 ns after it, so a flop
+  // can take either the old or the new value at that edge, and Verilator's order differs
+  // between the RTL and the netlists. We sample ready 1 ns after an edge and change a
+  // request only at the edge after the one that takes it, where both orders give the
+  // same transfer and only a slave that splits one request over two edges loses it.
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+  } edge_write_t;
+
+  // Writes in order, each put on the bus at the edge after the one that takes the
+  // write before it
+  task automatic edge_write_channel(string name, edge_write_t writes[$], output realtime taken[$]);
+    bit address_done;
+    bit data_done;
+    bit address_handshake;
+    bit data_handshake;
+    int waited;
+    taken.delete();
+    foreach (writes[i]) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = writes[i].address;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = writes[i].data;
+      s_axi_wstrb = writes[i].strobe;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      waited = 0;
+      while (!(address_done && data_done)) begin
+        #1;
+        address_handshake = s_axi_awvalid && s_axi_awready === 1'b1;
+        data_handshake = s_axi_wvalid && s_axi_wready === 1'b1;
+        @(posedge clk_cfg);
+        waited++;
+        if (address_handshake && data_handshake)
+          taken.push_back($realtime);
+        if (address_handshake || data_handshake)
+          @(posedge clk_cfg);
+        if (address_handshake) begin
+          address_done = 1'b1;
+          s_axi_awvalid = 1'b0;
+        end
+        if (data_handshake) begin
+          data_done = 1'b1;
+          s_axi_wvalid = 1'b0;
+        end
+        if (address_handshake != data_handshake)
+          check(name, 1'b0, $sformatf("write %0d to 0x%03h: address and data taken at different edges",
+                                      i, writes[i].address));
+        if (address_handshake && data_handshake)
+          apply_write(writes[i].address, writes[i].data, writes[i].strobe);
+        if (waited > 60 && !(address_done && data_done)) begin
+          check(name, 1'b0, $sformatf("write %0d to 0x%03h never taken", i, writes[i].address));
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Reads in order; each read's expected value is taken at the edge after its transfer
+  task automatic edge_read_channel(string name, logic [11:0] reads[$], output realtime taken[$],
+                                   output longint want[$]);
+    bit handshake;
+    int waited;
+    taken.delete();
+    want.delete();
+    foreach (reads[i]) begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = reads[i];
+      waited = 0;
+      do begin
+        #1;
+        handshake = s_axi_arready === 1'b1;
+        @(posedge clk_cfg);
+        waited++;
+        if (handshake) begin
+          taken.push_back($realtime);
+          @(posedge clk_cfg);
+        end
+        if (waited > 60 && !handshake) begin
+          check(name, 1'b0, $sformatf("read %0d of 0x%03h never taken", i, reads[i]));
+          s_axi_arvalid = 1'b0;
+          return;
+        end
+      end while (!handshake);
+      want.push_back(expected_register(reads[i]));
+      s_axi_arvalid = 1'b0;
+    end
+  endtask
+
+  // Responses, with bready or rready high throughout
+  task automatic edge_responses(bit write, int count, output logic [33:0] answers[$]);
+    int waited;
+    bit handshake;
+    logic [33:0] answer;
+    answers.delete();
+    waited = 0;
+    while (answers.size() < count && waited < 400) begin
+      #1;
+      handshake = write ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1;
+      answer = write ? {s_axi_bresp, 32'd0} : {s_axi_rresp, s_axi_rdata};
+      @(posedge clk_cfg);
+      if (handshake)
+        answers.push_back(answer);
+      waited++;
+    end
+  endtask
+
+  // Writes and reads offered together from the current edge
+  task automatic edge_burst(string name, edge_write_t writes[$], logic [11:0] reads[$]);
+    realtime write_taken[$];
+    realtime read_taken[$];
+    longint want[$];
+    logic [33:0] write_answers[$];
+    logic [33:0] read_answers[$];
+    while (write_busy || read_busy)
+      @(posedge clk_cfg);
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    fork
+      edge_write_channel(name, writes, write_taken);
+      edge_read_channel(name, reads, read_taken, want);
+      edge_responses(1'b1, writes.size(), write_answers);
+      edge_responses(1'b0, reads.size(), read_answers);
+    join
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    check(name, write_answers.size() == writes.size() && read_answers.size() == reads.size(),
+          $sformatf("%0d of %0d write and %0d of %0d read responses", write_answers.size(),
+                    writes.size(), read_answers.size(), reads.size()));
+    foreach (write_answers[i])
+      check(name, write_answers[i][33:32] == RespOkay,
+            $sformatf("write %0d to 0x%03h answered %0d", i, writes[i].address, write_answers[i][33:32]));
+    foreach (read_answers[i]) begin
+      if (i >= want.size())
+        break;
+      check(name, read_answers[i][33:32] == RespOkay && (want[i] < 0 || read_answers[i][31:0] == 32'(want[i])),
+            $sformatf("read %0d of 0x%03h answered %0d data 0x%08h want 0x%08h", i, reads[i],
+                      read_answers[i][33:32], read_answers[i][31:0], want[i]));
+    end
+    foreach (write_taken[i])
+      foreach (read_taken[j])
+        check(name, write_taken[i] != read_taken[j],
+              $sformatf("write %0d and read %0d taken at the same edge", i, j));
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // Every writable register once in random order, CTRL.enable set or cleared, and
+  // code words with both data bytes
+  function automatic void edge_writes_all(output edge_write_t writes[$], input bit enable,
+                                          input int code_words);
+    logic [11:0] registers[$];
+    edge_write_t write;
+    writes.delete();
+    for (logic [11:0] address = AddrCtrl; address <= AddrWindow; address += 4)
+      registers.push_back(address);
+    registers.shuffle();
+    foreach (registers[i]) begin
+      write.address = registers[i];
+      write.data = $urandom;
+      write.strobe = ($urandom_range(0, 2) == 0) ? 4'($urandom) : 4'hF;
+      if (registers[i] == AddrCtrl) begin
+        write.data[0] = enable;
+        write.strobe[0] = 1'b1;
+      end
+      writes.push_back(write);
+    end
+    repeat (code_words) begin
+      write.address = AddrCode + 12'(4 * $urandom_range(0, 511));
+      write.data = $urandom;
+      write.strobe = 4'($urandom) | 4'b0011;
+      writes.insert($urandom_range(0, writes.size()), write);
+    end
+  endfunction
+
+  // Read-back of every register and word of a burst, and CTRL.enable by its effect
+  task automatic edge_readback(string name, edge_write_t writes[$]);
+    logic [31:0] status;
+    for (logic [11:0] address = AddrCtrl; address <= AddrWindow; address += 4)
+      read_expect(name, address);
+    foreach (writes[i])
+      if (writes[i].address >= AddrCode)
+        read_expect(name, writes[i].address);
+    if (reg_enable) begin
+      wait_ready();
+    end else begin
+      cfg_cycles(8);
+      reg_read(AddrStatus, status);
+      check("axi_edge_enable", status[0] == 1'b0, $sformatf("STATUS 0x%08h with enable clear", status));
+    end
+  endtask
+
+  task automatic test_axi_edge();
+    edge_write_t writes[$];
+    logic [11:0] reads[$];
+    logic [11:0] readable[$];
+    plan("axi_edge_after_reset");
+    plan("axi_edge_back_to_back");
+    plan("axi_edge_readback");
+    plan("axi_edge_enable");
+    readable.push_back(AddrId);
+    for (logic [11:0] address = AddrCtrl; address <= AddrWindow; address += 4)
+      readable.push_back(address);
+
+    // Writes from the first edge after the power-up resets
+    edge_writes_all(writes, 1'b1, 0);
+    fork
+      pulse_resets(1'b1, 1'b1, 1'b1, 200.0);
+      begin
+        @(posedge rst_cfg_n);
+        @(posedge clk_cfg);
+        edge_burst("axi_edge_after_reset", writes, reads);
+      end
+    join
+    read_param();
+    edge_readback("axi_edge_readback", writes);
+
+    // Back-to-back writes, with reads of the same registers offered at the same edges
+    for (int round = 0; round < 6; round++) begin
+      edge_writes_all(writes, round % 2 == 1, 2);
+      reads.delete();
+      repeat (8)
+        reads.push_back(readable[$urandom_range(0, readable.size() - 1)]);
+      @(posedge clk_cfg);
+      edge_burst("axi_edge_back_to_back", writes, reads);
+      edge_readback("axi_edge_readback", writes);
+    end
+
+    // rst_cfg_n alone and with rst_core_n, writes offered from the edge before the
+    // release to the third edge after it
+    for (int round = 0; round < 10; round++) begin
+      bit core;
+      int offset;
+      core = round >= 5;
+      offset = round % 5 - 1;
+      edge_writes_all(writes, round % 2 == 0, 0);
+      reads.delete();
+      @(posedge clk_cfg);
+      #1;
+      fork
+        pulse_resets(core, 1'b1, 1'b0);
+        begin
+          if (offset < 0) begin
+            cfg_cycles(8);
+          end else begin
+            @(posedge rst_cfg_n);
+            cfg_cycles(offset + 1);
+          end
+          edge_burst("axi_edge_after_reset", writes, reads);
+        end
+      join
+      edge_readback("axi_edge_readback", writes);
+    end
+  endtask
+
   // Enable cleared and set again while a search runs
   task automatic test_enable();
     logic [31:0] value;
@@ -2773,6 +3036,7 @@ module mangerite_alt_tb;
       "axi": test_axi();
       "enable": test_enable();
       "resets": test_resets();
+      "axi_edge": test_axi_edge();
       default: check("known_test", 1'b0, $sformatf("no test named %s", test_name));
     endcase
     final_checks();
