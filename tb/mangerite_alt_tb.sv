@@ -3033,10 +3033,12 @@ module mangerite_alt_tb;
       "overrun": test_overrun();
       "background": test_background();
       "limits": test_limits();
-      "axi": test_axi();
+      "axi": begin
+        test_axi();
+        test_axi_edge();
+      end
       "enable": test_enable();
       "resets": test_resets();
-      "axi_edge": test_axi_edge();
       default: check("known_test", 1'b0, $sformatf("no test named %s", test_name));
     endcase
     final_checks();
