@@ -144,14 +144,25 @@ FLOORPLAN_DEF ?= $(B)/placed.def
 check-floorplan: $(FLOORPLAN_LAYOUT)
 	LAYOUT=$(FLOORPLAN_LAYOUT) $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a placed DEF with one north-row bank flipped
+# The check must fail on a placed DEF with one north-row bank flipped, on one with a
+# chain flop named as a spare, and on one with a spare flop named as a plain flop
+FLOORPLAN_CASES := floorplan_flipped_macro floorplan_false_spare floorplan_unstitched_flop
+
 check-floorplan-selftest: $(FLOORPLAN_DEF)
-	sed -f tests/cases/floorplan_flipped_macro.sed $(FLOORPLAN_DEF) > $(B)/flipped_macro.def
-	! LAYOUT=$(B)/flipped_macro.def $(OPENROAD) flow/check_floorplan.tcl > $(B)/flipped_macro.log 2>&1
-	@while read -r pattern; do \
-	  grep -Eq "$$pattern" $(B)/flipped_macro.log || { echo "check-floorplan-selftest: no line matches '$$pattern'"; cat $(B)/flipped_macro.log; exit 1; }; \
-	done < tests/cases/floorplan_flipped_macro.expected
-	@echo "check-floorplan-selftest: the flipped bank was caught"
+	@status=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  sed -f tests/cases/$$case.sed $(FLOORPLAN_DEF) > $(B)/$$case.def; \
+	  if cmp -s $(FLOORPLAN_DEF) $(B)/$$case.def; then echo "check-floorplan-selftest: $$case changed nothing"; status=1; continue; fi; \
+	  if LAYOUT=$(B)/$$case.def $(OPENROAD) flow/check_floorplan.tcl > $(B)/$$case.log 2>&1; then \
+	    echo "check-floorplan-selftest: $$case passed the check"; status=1; continue; \
+	  fi; \
+	  missing=0; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $(B)/$$case.log || { echo "check-floorplan-selftest: $$case: no line matches '$$pattern'"; missing=1; }; \
+	  done < tests/cases/$$case.expected; \
+	  if [ $$missing = 0 ]; then echo "check-floorplan-selftest: $$case was caught"; else cat $(B)/$$case.log; status=1; fi; \
+	done; \
+	exit $$status
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants

@@ -1,5 +1,6 @@
 # Holds a placed database (or DEF) and the flow settings to the floorplan and scan targets
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/spare_lib.tcl
 
 set layout $::env(LAYOUT)
 if {[file extension $layout] eq ".def"} {
@@ -199,12 +200,31 @@ result [expr {![llength $high_signal]}] "signal layers" "[llength $high_signal] 
 result [expr {$supply_layers eq [list $supply_pin_layer]}] "supply pins" "on [expr {[llength $supply_layers] ? $supply_layers : {no layer}}]"
 result [expr {$chip_layer_shapes == 0}] "chip layers" "$chip_layer_shapes shapes on $chip_layers"
 
-# Scan chains, once scan flops are in: each scan_in reaches its scan_out through scan flops alone
+# Scan chains, once scan flops are in: each scan_in reaches its scan_out through scan
+# flops alone, and every scan flop but the true spares is on a chain
 set scan_flops [lmap inst $cells { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 if {![llength $scan_flops]} {
   puts "SKIP  scan chains        no scan flop in the layout yet; scan is inserted after global placement, so chains are not checked"
 } else {
+  set spare_flops 0
+  set false_spares {}
+  set stitched_flops {}
+  foreach inst $scan_flops {
+    if {[spare_named $inst]} {
+      set fault [spare_fault $inst]
+      if {$fault eq ""} {
+        incr spare_flops
+        continue
+      }
+      lappend false_spares $fault
+    }
+    lappend stitched_flops $inst
+  }
+  result [expr {![llength $false_spares]}] "spare flops" \
+    "$spare_flops true spares left out of the chains, [llength $false_spares] named as spares that are not [lrange $false_spares 0 2]"
+
   set on_chain 0
+  set chained [dict create]
   set broken {}
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
@@ -222,6 +242,7 @@ if {![llength $scan_flops]} {
         foreach iterm [$here getITerms] {
           set master [[$iterm getInst] getMaster]
           if {[[$iterm getMTerm] getName] eq "SCD"} {
+            dict set chained [$iterm getInst] 1
             set next [[[$iterm getInst] findITerm Q] getNet]
             incr length
             break
@@ -251,8 +272,14 @@ if {![llength $scan_flops]} {
       lappend broken "scan_in\[$chain\] ends at [expr {$reached eq {} ? {no port} : $reached}] after $length flops"
     }
   }
-  result [expr {![llength $broken] && $on_chain == [llength $scan_flops]}] "scan chains" \
-    "$on_chain of [llength $scan_flops] scan flops on chains [lrange $broken 0 2]"
+  set off_chain {}
+  foreach inst $stitched_flops {
+    if {![dict exists $chained $inst]} {
+      lappend off_chain [$inst getName]
+    }
+  }
+  result [expr {![llength $broken] && ![llength $off_chain] && $on_chain == [llength $stitched_flops]}] "scan chains" \
+    "$on_chain of [llength $stitched_flops] scan flops that are not spares on chains, [llength $off_chain] on none [lrange $off_chain 0 2] [lrange $broken 0 2]"
 }
 
 if {$failures} {
