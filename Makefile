@@ -169,15 +169,18 @@ ci:
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early $(B)/placed.odb
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-spares-selftest spares-selftest
 	$(MAKE) photons-saturation photons-saturation-selftest
 	$(MAKE) trace-compare trace-compare-selftest
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks scan-shift-sim xcheck-sim antenna-strict check-lef check-liberty check-latency check-sdc \
-  check-floorplan-selftest check-clocks-selftest scan-shift-sim-selftest xcheck-sim-selftest antenna-strict-selftest \
-  check-lef-selftest check-liberty-selftest check-latency-selftest check-sdc-selftest
+OWN_CHECKS := check-floorplan check-spares check-spares-final check-clocks scan-shift-sim xcheck-sim antenna-strict check-lef \
+  check-liberty check-latency check-sdc check-floorplan-selftest check-spares-selftest spares-selftest check-clocks-selftest \
+  scan-shift-sim-selftest xcheck-sim-selftest antenna-strict-selftest check-lef-selftest check-liberty-selftest \
+  check-latency-selftest check-sdc-selftest
 
 # Feed points of the IR drop analysis, where the chip's TopMetal2 straps cross our
 # TopMetal1 pins. The file is committed, because the sign-off configuration includes it.
@@ -313,4 +316,4 @@ photons-saturation-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 
 # Congestion map of the global route, trunk figures, pin map, hand-off views and the
 # floorplan picture
-include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk
+include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk flow/spares.mk
