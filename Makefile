@@ -252,14 +252,25 @@ LAYOUT ?= $(B)/cts.odb
 check-clocks: $(LAYOUT)
 	LAYOUT=$(LAYOUT) $(OPENROAD) flow/check_clocks.tcl
 
-# The check must fail on a tree with the correlator's gate bypassed
+# The check must fail on a tree with the correlator's gate bypassed, and on one with a
+# clocked flop named as a spare
+CLOCK_CASES := clocks_bypassed_gate clocks_false_spare
+
 check-clocks-selftest: $(LAYOUT)
-	LAYOUT_IN=$(LAYOUT) LAYOUT_OUT=$(B)/bypassed_gate.odb $(OPENROAD) tests/cases/clocks_bypassed_gate.tcl > $(B)/bypassed_gate_edit.log 2>&1
-	! LAYOUT=$(B)/bypassed_gate.odb $(OPENROAD) flow/check_clocks.tcl > $(B)/bypassed_gate.log 2>&1
-	@while read -r pattern; do \
-	  grep -Eq "$$pattern" $(B)/bypassed_gate.log || { echo "check-clocks-selftest: no line matches '$$pattern'"; cat $(B)/bypassed_gate.log; exit 1; }; \
-	done < tests/cases/clocks_bypassed_gate.expected
-	@echo "check-clocks-selftest: the bypassed gate was caught"
+	@status=0; \
+	for case in $(CLOCK_CASES); do \
+	  LAYOUT_IN=$(LAYOUT) LAYOUT_OUT=$(B)/$$case.odb $(OPENROAD) tests/cases/$$case.tcl > $(B)/$${case}_edit.log 2>&1 \
+	    || { echo "check-clocks-selftest: $$case: the edit failed"; tail -20 $(B)/$${case}_edit.log; status=1; continue; }; \
+	  if LAYOUT=$(B)/$$case.odb $(OPENROAD) flow/check_clocks.tcl > $(B)/$$case.log 2>&1; then \
+	    echo "check-clocks-selftest: $$case passed the check"; status=1; continue; \
+	  fi; \
+	  missing=0; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $(B)/$$case.log || { echo "check-clocks-selftest: $$case: no line matches '$$pattern'"; missing=1; }; \
+	  done < tests/cases/$$case.expected; \
+	  if [ $$missing = 0 ]; then echo "check-clocks-selftest: $$case was caught"; else cat $(B)/$$case.log; status=1; fi; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of a netlist, against the chain lengths that placement printed
 NETLIST ?= $(B)/final.v

@@ -47,14 +47,28 @@ source $flow_dir/clock_query.tcl
 
 sta::worst_slack_cmd max
 
-# Sinks: every flop and SRAM clock pin
+# Sinks: every flop and SRAM clock pin. Spare flops, whose clock pins are tied low, are
+# left out of the sinks and the gated share, each once spare_fault finds it a true spare.
 set sinks {}
+set spare_flops 0
+set false_spares {}
 foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[spare_named $inst]} {
+    set fault [spare_fault $inst]
+    if {$fault eq ""} {
+      incr spare_flops
+      continue
+    }
+    lappend false_spares $fault
+  }
   set kind [expr {[string match RM_IHPSG13_* [[[$pin instance] cell] name]] ? "sram" : "flop"}]
   dict for {clock arrival} [slow_arrival $pin] {
-    dict lappend sinks $clock [list $arrival [get_full_name $pin] $kind [sta::sta_to_db_inst [$pin instance]]]
+    dict lappend sinks $clock [list $arrival [get_full_name $pin] $kind $inst]
   }
 }
+result [expr {![llength $false_spares]}] "spare flops" \
+  "$spare_flops left out of the sinks and the gated share, [llength $false_spares] named as spares that are not [lrange $false_spares 0 2]"
 
 # Insertion delay and skew per clock
 set insertion_limits {clk_core {2.3 2.7} clk_cfg {2.3 2.7} clk_ts {0.0 2.7}}

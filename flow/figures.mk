@@ -9,7 +9,7 @@ RUN_COMMIT ?= $(shell git rev-parse --short=7 HEAD)
 # edges (flow/views.mk), so that they and the Liberty views come from the same arrivals
 FIGURE_CORNERS := slow typ fast
 TRUNK_FIGURES := $(foreach corner,$(FIGURE_CORNERS),$(FIGURES_DIR)/trunk_$(corner).txt)
-TRUNK_SCRIPTS := flow/trunk_figures.tcl flow/clock_query.tcl flow/clock_balance.tcl flow/settings.tcl constraints/$(DESIGN).sdc
+TRUNK_SCRIPTS := flow/trunk_figures.tcl flow/clock_query.tcl flow/clock_balance.tcl flow/spare_lib.tcl flow/settings.tcl constraints/$(DESIGN).sdc
 
 # The generated files name the run, so it must be given before anything is measured
 ifneq ($(filter trunk-figures pin-map,$(MAKECMDGOALS)),)

@@ -86,6 +86,7 @@ if {[llength $bare]} {
 
 source $flow_dir/clock_query.tcl
 source $flow_dir/clock_balance.tcl
+source $flow_dir/spare_lib.tcl
 sta::worst_slack_cmd max
 
 # Rising-edge clock arrival in ns, midway between the early and late analyses, per clock
@@ -128,10 +129,21 @@ puts $out [list corner $corner]
 puts $out [list layout [file normalize $::env(LAYOUT)]]
 puts $out [list parasitics [file normalize $::env(SPEF)]]
 
-# Sinks by clock, flops and SRAM clock pins apart
+# Sinks by clock, flops and SRAM clock pins apart. Spare flops are on no clock, so
+# they are left out of the sinks and the gated share, each once it is found a true spare.
 set sinks {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
-  set kind [expr {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] ? "srams" : "flops"}]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[spare_named $inst]} {
+    set fault [spare_fault $inst]
+    if {$fault ne ""} {
+      utl::error FLW 71 "a cell named as a spare is not one: $fault"
+    }
+    incr spare_flops
+    continue
+  }
+  set kind [expr {[[$inst getMaster] isBlock] ? "srams" : "flops"}]
   dict for {clock arrival} [clock_arrival $pin] {
     dict lappend sinks $clock $kind [list [get_full_name $pin] $arrival]
   }
@@ -215,4 +227,4 @@ foreach {kind sink} [dict get $sinks clk_core] {
 puts $out [format "gated %d %d %.1f" $gated $core_flops [expr {100.0 * $gated / $core_flops}]]
 close $out
 
-puts "Trunk figures at $corner in $::env(FIGURES)"
+puts "Trunk figures at $corner in $::env(FIGURES), $spare_flops spare flops left out"
