@@ -6,7 +6,7 @@ RUN_NAME ?=
 .PHONY: floorplan-image
 floorplan-image: $(B)/floorplan.png
 
-$(B)/unit_map.csv: $(B)/final.odb flow/unit_map.tcl flow/settings.tcl flow/clock_query.tcl
+$(B)/unit_map.csv: $(B)/final.odb flow/unit_map.tcl flow/settings.tcl flow/clock_query.tcl flow/spare_lib.tcl
 	LAYOUT=$(B)/final.odb UNIT_MAP=$@ $(FLOORPLAN_OPENROAD) flow/unit_map.tcl > $(B)/unit_map.log 2>&1 || { tail -30 $(B)/unit_map.log; exit 1; }
 	@grep -E "^Floorplan" $(B)/unit_map.log
 

@@ -1,6 +1,7 @@
 # Unit of every standard cell, the macros, the clock trunk and the pins of a layout, as a CSV for the floorplan picture
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/clock_query.tcl
+source $flow_dir/spare_lib.tcl
 
 read_db $::env(LAYOUT)
 set block [ord::get_db_block]
@@ -101,11 +102,23 @@ puts [format "Floorplan trunk: %d buffers and %d routed segments on %d nets from
 # Units by name
 # Flat synthesis keeps the hierarchy in register names only. The lanes are listed
 # ahead of the correlator, since their names start with its own.
-set units {u_ph_fifo u_fold u_hist_set u_corr.g_lane u_corr u_sf u_seq u_rec u_axi}
+set units {u_ph_fifo u_fold u_hist_set u_corr.g_lane u_corr u_sf u_seq u_rec u_axi spare}
 set unit_pattern {^(u_ph_fifo|u_fold|u_hist_set[01]|u_corr\.g_lane|u_corr|u_sf|u_seq|u_rec|u_axi)[.\\]}
 set cells {}
 set frontier {}
+set spare_boxes [dict create]
 foreach inst [$block getInsts] {
+  # Spares, their diodes included, stay out of the walk, since their tie nets join no unit
+  if {[spare_named $inst]} {
+    set fault [spare_fault $inst]
+    if {$fault ne ""} {
+      utl::error FLW 125 "a cell named as a spare is not one: $fault"
+    }
+    lappend cells $inst
+    set unit($inst) spare
+    dict lappend spare_boxes [spare_group_of [$inst getName]] [$inst getBBox]
+    continue
+  }
   if {[[$inst getMaster] getType] ne "CORE" || $inst in $trunk_cells || $inst in $gate_cells} continue
   lappend cells $inst
   if {[regexp $unit_pattern [$inst getName] -> prefix]} {
@@ -188,12 +201,22 @@ foreach inst $cells {
   }
   add_box cell [$inst getName] $group [$inst getBBox]
 }
-puts [format "Floorplan units: %d cells, %d by name, %d by their loads, %d by their drivers, %d unassigned" \
-  [llength $cells] $named $by_load $by_driver $unassigned]
+puts [format "Floorplan units: %d cells, %d spares, %d by name, %d by their loads, %d by their drivers, %d unassigned" \
+  [llength $cells] [expr {[dict exists $count spare] ? [dict get $count spare] : 0}] $named $by_load $by_driver $unassigned]
 foreach name $units {
   puts [format "Floorplan unit %-14s %6d cells" $name [expr {[dict exists $count $name] ? [dict get $count $name] : 0}]]
 }
 puts [format "Floorplan unit %-14s %6d cells" unassigned $unassigned]
+
+# Spare groups, each as the box around its cells
+dict for {group boxes} $spare_boxes {
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  add_row spare_group $group [llength $boxes] $x0 $y0 $x1 $y1
+}
+puts "Floorplan spares: [dict size $spare_boxes] groups"
 
 # Pins by edge, grouped by interface
 set die [$block getDieArea]
