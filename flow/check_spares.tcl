@@ -147,9 +147,6 @@ result [expr {[llength $spares] && ![llength $movable]}] "fixed" \
   [expr {[llength $spares] ? "[llength $movable] spares not fixed in place [lrange $movable 0 2]" : $none}]
 
 # Reach: the straight line from each flop of the design to the nearest group centre
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
 set centres {}
 dict for {group members} $groups {
   set lx inf
@@ -174,7 +171,9 @@ set worst_group ""
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]] || [is_spare $inst]} continue
   incr flops
-  lassign [centre [$inst getBBox]] x y
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set nearest inf
   set nearest_group ""
   foreach group_centre $centres {
