@@ -144,29 +144,43 @@ FLOORPLAN_DEF ?= $(B)/placed.def
 check-floorplan: $(FLOORPLAN_LAYOUT)
 	LAYOUT=$(FLOORPLAN_LAYOUT) $(OPENROAD) flow/check_floorplan.tcl
 
-# The check must fail on a placed DEF with one north-row bank flipped
+# The check must fail on a placed DEF with one north-row bank flipped, on one with a
+# chain flop named as a spare, and on one with a spare flop named as a plain flop
+FLOORPLAN_CASES := floorplan_flipped_macro floorplan_false_spare floorplan_unstitched_flop
+
 check-floorplan-selftest: $(FLOORPLAN_DEF)
-	sed -f tests/cases/floorplan_flipped_macro.sed $(FLOORPLAN_DEF) > $(B)/flipped_macro.def
-	! LAYOUT=$(B)/flipped_macro.def $(OPENROAD) flow/check_floorplan.tcl > $(B)/flipped_macro.log 2>&1
-	@while read -r pattern; do \
-	  grep -Eq "$$pattern" $(B)/flipped_macro.log || { echo "check-floorplan-selftest: no line matches '$$pattern'"; cat $(B)/flipped_macro.log; exit 1; }; \
-	done < tests/cases/floorplan_flipped_macro.expected
-	@echo "check-floorplan-selftest: the flipped bank was caught"
+	@status=0; \
+	for case in $(FLOORPLAN_CASES); do \
+	  sed -f tests/cases/$$case.sed $(FLOORPLAN_DEF) > $(B)/$$case.def; \
+	  if cmp -s $(FLOORPLAN_DEF) $(B)/$$case.def; then echo "check-floorplan-selftest: $$case changed nothing"; status=1; continue; fi; \
+	  if LAYOUT=$(B)/$$case.def $(OPENROAD) flow/check_floorplan.tcl > $(B)/$$case.log 2>&1; then \
+	    echo "check-floorplan-selftest: $$case passed the check"; status=1; continue; \
+	  fi; \
+	  missing=0; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $(B)/$$case.log || { echo "check-floorplan-selftest: $$case: no line matches '$$pattern'"; missing=1; }; \
+	  done < tests/cases/$$case.expected; \
+	  if [ $$missing = 0 ]; then echo "check-floorplan-selftest: $$case was caught"; else cat $(B)/$$case.log; status=1; fi; \
+	done; \
+	exit $$status
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	signoff run $(CONFIG) --early $(B)/placed.odb
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares
 	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-spares-selftest spares-selftest
 	$(MAKE) photons-saturation photons-saturation-selftest
 	$(MAKE) trace-compare trace-compare-selftest
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's
 # own checks. Every step runs, and the target fails if any of them failed.
-OWN_CHECKS := check-floorplan check-clocks scan-shift-sim xcheck-sim antenna-strict check-lef check-liberty check-latency check-sdc \
-  check-floorplan-selftest check-clocks-selftest scan-shift-sim-selftest xcheck-sim-selftest antenna-strict-selftest \
-  check-lef-selftest check-liberty-selftest check-latency-selftest check-sdc-selftest
+OWN_CHECKS := check-floorplan check-spares check-spares-final check-clocks scan-shift-sim xcheck-sim antenna-strict check-lef \
+  check-liberty check-latency check-sdc check-floorplan-selftest check-spares-selftest spares-selftest check-clocks-selftest \
+  scan-shift-sim-selftest xcheck-sim-selftest antenna-strict-selftest check-lef-selftest check-liberty-selftest \
+  check-latency-selftest check-sdc-selftest
 
 # Feed points of the IR drop analysis, where the chip's TopMetal2 straps cross our
 # TopMetal1 pins. The file is committed, because the sign-off configuration includes it.
@@ -238,14 +252,25 @@ LAYOUT ?= $(B)/cts.odb
 check-clocks: $(LAYOUT)
 	LAYOUT=$(LAYOUT) $(OPENROAD) flow/check_clocks.tcl
 
-# The check must fail on a tree with the correlator's gate bypassed
+# The check must fail on a tree with the correlator's gate bypassed, and on one with a
+# clocked flop named as a spare
+CLOCK_CASES := clocks_bypassed_gate clocks_false_spare
+
 check-clocks-selftest: $(LAYOUT)
-	LAYOUT_IN=$(LAYOUT) LAYOUT_OUT=$(B)/bypassed_gate.odb $(OPENROAD) tests/cases/clocks_bypassed_gate.tcl > $(B)/bypassed_gate_edit.log 2>&1
-	! LAYOUT=$(B)/bypassed_gate.odb $(OPENROAD) flow/check_clocks.tcl > $(B)/bypassed_gate.log 2>&1
-	@while read -r pattern; do \
-	  grep -Eq "$$pattern" $(B)/bypassed_gate.log || { echo "check-clocks-selftest: no line matches '$$pattern'"; cat $(B)/bypassed_gate.log; exit 1; }; \
-	done < tests/cases/clocks_bypassed_gate.expected
-	@echo "check-clocks-selftest: the bypassed gate was caught"
+	@status=0; \
+	for case in $(CLOCK_CASES); do \
+	  LAYOUT_IN=$(LAYOUT) LAYOUT_OUT=$(B)/$$case.odb $(OPENROAD) tests/cases/$$case.tcl > $(B)/$${case}_edit.log 2>&1 \
+	    || { echo "check-clocks-selftest: $$case: the edit failed"; tail -20 $(B)/$${case}_edit.log; status=1; continue; }; \
+	  if LAYOUT=$(B)/$$case.odb $(OPENROAD) flow/check_clocks.tcl > $(B)/$$case.log 2>&1; then \
+	    echo "check-clocks-selftest: $$case passed the check"; status=1; continue; \
+	  fi; \
+	  missing=0; \
+	  while read -r pattern; do \
+	    grep -Eq "$$pattern" $(B)/$$case.log || { echo "check-clocks-selftest: $$case: no line matches '$$pattern'"; missing=1; }; \
+	  done < tests/cases/$$case.expected; \
+	  if [ $$missing = 0 ]; then echo "check-clocks-selftest: $$case was caught"; else cat $(B)/$$case.log; status=1; fi; \
+	done; \
+	exit $$status
 
 # Scan shift through every chain of a netlist, against the chain lengths that placement printed
 NETLIST ?= $(B)/final.v
@@ -301,5 +326,5 @@ photons-saturation-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	@echo "photons-saturation-selftest: the wrapping count was caught"
 
 # Congestion map of the global route, trunk figures, pin map, hand-off views, the
-# floorplan picture and the fill measurement
-include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk flow/fill.mk
+# floorplan picture, the fill measurement and the spare checks
+include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk flow/fill.mk flow/spares.mk
