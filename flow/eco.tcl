@@ -47,8 +47,6 @@ puts "Clock ECO: [expr {$pad_count - $pads_before}] pads"
 # hold pad must not take setup below 0.4 ns: one on rec_ready took the port path from
 # about +0.5 to -0.08 ns in a trial on run r07's layout.
 set eco_repair_margin 10
-set eco_hold_margin 0.1
-set eco_setup_floor 0.4
 repair_design -slew_margin $eco_repair_margin -cap_margin $eco_repair_margin
 
 # repair_design judges a routed net by its own wire estimate, which can stay under a

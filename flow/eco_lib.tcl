@@ -4,6 +4,10 @@
 # A gate over this share of the antenna rule on a routed net gets a diode (DR-29)
 set antenna_share 0.9
 
+# Hold repair margin and setup floor of the ECO stages
+set eco_hold_margin 0.1
+set eco_setup_floor 0.4
+
 # Every pin of a routed net, with its cell, place and orientation
 proc net_signatures {block} {
   set signatures {}
@@ -245,4 +249,63 @@ proc diodes_after_route {share antenna_report drc_report} {
       detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     }
   }
+}
+
+# Needs flow/clock_balance.tcl. A branch whose latest flop reads above the ceiling on
+# the routed wires gives back delay ahead of its entry: one pad there takes the next
+# shorter delay cell, as long as the branch's earliest flop stays above the floor. Pads are only ever added before
+# the ECO, and the ECO's own pads are timed on estimated wires, so a branch can end up
+# late once they are routed.
+proc trim_late_branches {ceiling floor} {
+  set figures [measure]
+  set shorter {}
+  set cells [dict keys $::pad_cells]
+  for {set index 0} {$index < [llength $cells] - 1} {incr index} {
+    dict set shorter [lindex $cells $index] [lindex $cells $index+1]
+  }
+  set trimmed 0
+  foreach branch [concat [branches] [gate_branches]] {
+    lassign $branch name clock entry
+    if {$name in $::regional_gates || $clock eq "clk_ts"} continue
+    lassign [dict get $figures $name] entry_arrival low high
+    set excess [expr {$high - $ceiling}]
+    if {$excess <= 0} continue
+
+    # Pads from the entry upwards, each with the delay that a shorter cell saves
+    set candidates {}
+    set net [$entry getNet]
+    while {1} {
+      set pad [net_driver $net]
+      if {$pad eq "" || ![string match clock_pad_* [$pad getName]]} break
+      set master [[$pad getMaster] getName]
+      if {[dict exists $shorter $master]} {
+        set saving [expr {[dict get $::pad_cells $master] - [dict get $::pad_cells [dict get $shorter $master]]}]
+        if {$low - $saving >= $floor} {
+          lappend candidates [list $saving $pad]
+        }
+      }
+      set net [[$pad findITerm A] getNet]
+    }
+    if {![llength $candidates]} {
+      puts [format "Trim %-15s latest %.3f ns, no pad can give back delay above %.3f ns" $name $high $floor]
+      continue
+    }
+
+    # The smallest saving that covers the excess, else the largest there is
+    set candidates [lsort -real -index 0 $candidates]
+    set choice [lindex $candidates end]
+    foreach candidate $candidates {
+      if {[lindex $candidate 0] >= $excess} {
+        set choice $candidate
+        break
+      }
+    }
+    lassign $choice saving pad
+    set master [[$pad getMaster] getName]
+    $pad swapMaster [[ord::get_db] findMaster [dict get $shorter $master]]
+    incr trimmed
+    puts [format "Trim %-15s latest %.3f ns, earliest %.3f ns: %s from %s to %s, about %.2f ns earlier" \
+      $name $high $low [$pad getName] $master [dict get $shorter $master] $saving]
+  }
+  return $trimmed
 }
