@@ -276,3 +276,17 @@ SP-5  medium   A metal-only fix adds no cell, yet a used spare  Each group also 
                (up to 1.0 ns into an SRAM input) and a spare
                input 150 um from its driver can need a diode.
 ===== ======== ================================================ ================================================ ===========================
+
+Found in the release 1.4 runs
+-----------------------------
+
+===== ======== ================================================ ================================================ ===========================
+Row   Severity Failing case                                     Fix                                              Covered by
+===== ======== ================================================ ================================================ ===========================
+DR-37 medium   Trial r23 read the code memory gate's branch at  The ECO's electrical rounds, on its own          ``check-clocks`` and
+               2.503 to 2.679 ns, 0.08 ns later than the ECO's  extraction, give a branch whose latest flop is   ``fill-measure`` on trial
+               last balance round, because the ECO times its    above 2.62 ns the next shorter delay cell in one r24's layout
+               own pads on estimated wires. Fill took 43 ps     pad ahead of its entry, if its earliest flop
+               from the latest ``clk_core`` flop of the r22     stays above 2.35 ns, and repair the hold of the
+               layout, which would put that flop over 2.7 ns.   paths that leave it.
+===== ======== ================================================ ================================================ ===========================
