@@ -1406,9 +1406,12 @@ module mangerite_alt_tb;
     plan("code_strobes");
     plan("code_during_search");
     plan("record");
+    plan("power_up_registers");
+    plan("code_read_behind_write");
     pulse_resets(1'b1, 1'b1, 1'b1, 200.0);
     cfg_cycles(4);
     read_param();
+    power_up_registers();
 
     // Before any enable
     load_codes();
@@ -1431,6 +1434,7 @@ module mangerite_alt_tb;
             $sformatf("word %0d strobe %b read 0x%08h want 0x%04h (was 0x%04h)", word, strobe,
                       data, code_shadow[word], previous));
     end
+    code_read_behind_write();
 
     // Searches with code 2, its words rewritten between updates
     configure(512, 2, 2);
@@ -2175,6 +2179,8 @@ module mangerite_alt_tb;
     plan("discarded");
     plan("photons_disable");
     plan("photons_record");
+    plan("enable_ready_time");
+    plan("enable_ready_after_wait");
     start_up(2048, 0, 2, 300);
     photons_follow = 1'b1;
 
@@ -2269,12 +2275,12 @@ module mangerite_alt_tb;
             $sformatf("DISCARDED %0d want %0d with the enable cleared during its wait",
                       discarded_after, discarded_before + 50));
     end
-    reg_write(AddrCtrl, 1);
-    wait_ready();
+    enable_ready_time("enable_ready_after_wait");
     reg_write(AddrWindow, 0);
     for (int e = 0; e < 3; e++)
       epoch_step(e == 2 ? 0 : 300, 80, 50, 100);
     wait_records(base + 6);
+    enable_ready_plain();
   endtask
 
   // AXI outputs stay low while rst_cfg_n is asserted, after its synchronizer
@@ -2533,11 +2539,15 @@ module mangerite_alt_tb;
     wait_records(records_received + pending.size());
     while (search_running)
       @(posedge clk_core);
+    reg_read(AddrStatus, data);
+    check("bench_window_apart", data[26:16] != 0,
+          $sformatf("STATUS 0x%08h: the tracked window start before rst_core_n is already 0", data));
     pulse_resets(1'b1, 1'b0, 1'b0);
     wait_ready();
     target = records_received + 1;
     for (int e = 0; e < 3; e++)
       epoch_step(600, 100, 80, 450);
+    tracked_window_after_reset();
     wait_records(target);
 
     // rst_cfg_n alone in traffic while a search runs; a read offered in it waits
@@ -2750,6 +2760,139 @@ module mangerite_alt_tb;
     reg_write(AddrIntEpochs, 2);
     reg_write(AddrWindow, 20);
     two_records(70);
+  endtask
+
+  // Core registers right after the power-up reset, before any traffic. A gated flop
+  // that saw no clock edge in that reset would still hold its power-up state.
+  task automatic power_up_registers();
+    logic [31:0] data;
+    logic [11:0] core_registers[5] = '{AddrStatus, AddrUpdateCycles, AddrDiscarded, AddrRecordsLost,
+                                       AddrPhotons};
+    foreach (core_registers[i]) begin
+      reg_read(core_registers[i], data);
+      check("power_up_registers", data == 0,
+            $sformatf("0x%03h reads 0x%08h after the power-up reset", core_registers[i], data));
+    end
+  endtask
+
+  // A code write and a code read offered together outside a search. The read waits
+  // behind the write and must answer as long after the write's response as a read
+  // alone answers after its acceptance.
+  task automatic code_read_behind_write();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    longint unsigned accepted;
+    longint unsigned write_answered;
+    longint unsigned read_accepted;
+    longint unsigned read_answered;
+    int unsigned alone;
+    for (int trial = 0; trial < 4; trial++) begin
+      int unsigned write_word;
+      int unsigned read_word;
+      logic [31:0] value;
+      write_word = 300 + 2 * trial;
+      read_word = write_word + 1;
+      value = 32'($urandom_range(0, 65535));
+
+      axi_read(AddrCode + 12'(4 * read_word), data, response, done, accepted);
+      alone = int'(cfg_cycle - 1 - accepted);
+      check("code_read_behind_write", done && response == RespOkay && code_read_matches(read_word, data),
+            $sformatf("word %0d alone: done %0d resp %0d read 0x%08h", read_word, done, response, data));
+
+      fork
+        begin
+          axi_write(AddrCode + 12'(4 * write_word), value, 4'hF, response, done, accepted);
+          write_answered = cfg_cycle - 1;
+          check("code_read_behind_write", done && response == RespOkay,
+                $sformatf("write of word %0d: done %0d resp %0d", write_word, done, response));
+        end
+        begin
+          logic [1:0] read_response;
+          bit read_done;
+          axi_read(AddrCode + 12'(4 * read_word), data, read_response, read_done, read_accepted);
+          read_answered = cfg_cycle - 1;
+          check("code_read_behind_write", read_done && read_response == RespOkay &&
+                code_read_matches(read_word, data),
+                $sformatf("word %0d behind a write: done %0d resp %0d read 0x%08h", read_word,
+                          read_done, read_response, data));
+        end
+      join
+      check("bench_code_overlap", read_accepted < write_answered,
+            $sformatf("the read was accepted at clk_cfg cycle %0d, after the write's response at %0d",
+                      read_accepted, write_answered));
+      check("code_read_behind_write", read_answered == write_answered + alone,
+            $sformatf("read answered %0d clk_cfg cycles after the write's response, a read alone %0d after its acceptance",
+                      read_answered - write_answered, alone));
+      read_expect("code_read_behind_write", AddrCode + 12'(4 * write_word));
+    end
+  endtask
+
+  // STATUS read accepted at exactly clk_cfg cycle target
+  task automatic status_at(longint unsigned target, output logic [31:0] status);
+    logic [1:0] response;
+    bit done;
+    longint unsigned accepted;
+    while (read_busy)
+      cfg_tick();
+    while (cfg_cycle + 2 < target)
+      cfg_tick();
+    axi_read(AddrStatus, status, response, done, accepted, 0, 40, 1'b1);
+    check("bench_read_timing", done && response == RespOkay && accepted == target,
+          $sformatf("STATUS read accepted at clk_cfg cycle %0d, wanted %0d (done %0d resp %0d)",
+                    accepted, target, done, response));
+  endtask
+
+  // Enable written with nothing running: STATUS.ready is first seen by a read
+  // accepted EnableReadyCycles after the write
+  localparam int EnableReadyCycles = 258;
+
+  task automatic enable_ready_time(string name);
+    logic [31:0] status;
+    logic [1:0] response;
+    bit done;
+    longint unsigned accepted;
+    axi_write(AddrCtrl, 1, 4'hF, response, done, accepted);
+    check("axi_okay", done && response == RespOkay,
+          $sformatf("write 0x%03h done %0d resp %0d", AddrCtrl, done, response));
+    status_at(accepted + EnableReadyCycles - 1, status);
+    check(name, status[0] === 1'b0,
+          $sformatf("STATUS 0x%08h %0d clk_cfg cycles after the enable", status, EnableReadyCycles - 1));
+    wait_ready();
+  endtask
+
+  task automatic enable_ready_plain();
+    logic [31:0] status;
+    logic [1:0] response;
+    bit done;
+    longint unsigned accepted;
+    reg_write(AddrCtrl, 0);
+    wait_search_done();
+    enable_ready_time("enable_ready_time");
+    reg_write(AddrCtrl, 0);
+    axi_write(AddrCtrl, 1, 4'hF, response, done, accepted);
+    check("axi_okay", done && response == RespOkay,
+          $sformatf("write 0x%03h done %0d resp %0d", AddrCtrl, done, response));
+    status_at(accepted + EnableReadyCycles, status);
+    check("enable_ready_time", status[0] === 1'b1,
+          $sformatf("STATUS 0x%08h %0d clk_cfg cycles after the enable", status, EnableReadyCycles));
+    wait_ready();
+  endtask
+
+  // During the first search after rst_core_n, STATUS shows the tracked window start,
+  // which that reset set to 0
+  task automatic tracked_window_after_reset();
+    logic [31:0] status;
+    realtime limit;
+    while (marker_queued())
+      @(posedge clk_ts);
+    limit = $realtime + 20000.0;
+    do begin
+      cfg_cycles(2);
+      reg_read(AddrStatus, status);
+    end while (!status[3] && $realtime < limit);
+    check("reset_window", status[3] === 1'b1 && status[26:16] == 0,
+          $sformatf("STATUS 0x%08h in the first search after rst_core_n", status));
   endtask
 
   // Run selection
