@@ -1434,7 +1434,6 @@ module mangerite_alt_tb;
             $sformatf("word %0d strobe %b read 0x%08h want 0x%04h (was 0x%04h)", word, strobe,
                       data, code_shadow[word], previous));
     end
-    code_read_behind_write();
 
     // Searches with code 2, its words rewritten between updates
     configure(512, 2, 2);
@@ -1467,6 +1466,7 @@ module mangerite_alt_tb;
     for (int e = 0; e < 2; e++)
       epoch_step(e == 1 ? 0 : 300, 50, 30, 200);
     wait_records(3);
+    code_read_behind_write();
   endtask
 
   // P, code select, THRESHOLD and MIN_EXCESS changed in mid-integration
