@@ -1,5 +1,6 @@
 #!/bin/bash
 # Every bench run from zeros, ones and 20 random initial states: initial_states.sh WORK_DIR [RTL_ROOT]
+# INITIAL_RUNS (run names) and INITIAL_RANDOM_STATES narrow it for short checks
 set -uo pipefail
 
 fail() {
@@ -16,7 +17,7 @@ design_json=${DESIGN_JSON:-design.json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 jobs=4
 run_timeout=300
-random_states=20
+random_states=${INITIAL_RANDOM_STATES:-20}
 [ -f "$design_json" ] || fail "no $design_json"
 [ -d "$root/rtl" ] || fail "no rtl/ under $root"
 
@@ -34,6 +35,17 @@ period=$(json 'print(design["clocks"][0]["period_ns"])')
 files=$(json 'print(" ".join(sys.argv[2] + "/" + f for f in design["files"]))' "$work/tree") \
   || fail "cannot read the file list of $design_json"
 mapfile -t runs < <(json 'print("\n".join(design["bench"]["plusargs"]))')
+if [ -n "${INITIAL_RUNS:-}" ]; then
+  selected=$(json '
+names = {a: a.lstrip("+").replace(" +", ",") for a in design["bench"]["plusargs"]}
+wanted = sys.argv[2].split()
+missing = [w for w in wanted if w not in names.values()]
+if missing:
+    sys.exit("no run " + ", ".join(missing))
+print("\n".join(a for a, name in names.items() if name in wanted))' "$INITIAL_RUNS") \
+    || fail "INITIAL_RUNS names a run that $design_json does not have"
+  mapfile -t runs <<< "$selected"
+fi
 [ ${#runs[@]} -gt 0 ] || fail "no bench runs in $design_json"
 
 # Verilator gives every word of an unpacked array the same random value, so the SRAM
