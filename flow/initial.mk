@@ -20,10 +20,11 @@ initial-states-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	@grep -E "^FAIL" $(B)/initial_write_gate.log
 	@echo "initial-states-selftest: the closed write gate was caught"
 
-# Local gates whose flops test=code reads right after the power-up reset. Each copy
-# without its gate's reset term must fail that run from some initial state.
-GATE_RESET_CASES := marker discard record
-GATE_RESET_STATES ?= 40
+# Local gates whose reset term test=code needs after the power-up reset. Each copy
+# without its term must fail that run from some initial state. The code gate fails
+# from few states, hence the 100 random ones.
+GATE_RESET_CASES := marker discard record code
+GATE_RESET_STATES ?= 100
 
 .PHONY: gate-resets
 gate-resets: $(addprefix gate-reset-,$(GATE_RESET_CASES))
