@@ -195,10 +195,14 @@ DR-30 high     A local gate enabled by its bank's load          Every local gate
                condition is closed while reset is asserted.     its domain's synchronized reset is asserted.     and ``make
                Where the reset is already low at power-up it                                                     initial-states`` (12 runs
                never falls in simulation, so the flops behind                                                    from zeros, ones and 20
-               the gate keep a random state, and CTRL can come                                                   random states). Of the 12
-               out of reset enabled.                                                                             kinds of local gate, only
-                                                                                                                 3 fail there without their
-                                                                                                                 reset term
+               the gate keep a random state, and CTRL can come                                                   random states). Each kind
+               out of reset enabled.                                                                             of local gate has a check
+                                                                                                                 that fails without its
+                                                                                                                 reset term (``make
+                                                                                                                 gate-resets``) or the
+                                                                                                                 argument in the
+                                                                                                                 specification, section
+                                                                                                                 "Verification"
 DR-31 medium   Nothing checks that function is unchanged cycle  Every output port is compared at each clock      ``make trace-compare`` in
                for cycle. A surface finder gate that opens one  edge in all 12 bench runs against the merged     CI and ``make signoff``;
                cycle late moves every record by a cycle         release 1.2 RTL (commit 96ce50a), and goals      sign-off's goals

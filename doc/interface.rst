@@ -161,7 +161,10 @@ Clearing ``enable`` stops accumulation at once and discards the set that is
 accumulating, while a running search finishes and sends its record. Setting
 ``enable`` again starts a clear of both sets (512 cycles) once any running
 search, its histogram clear and its decision have finished. Epoch markers and
-photons are discarded until that clear ends and ``STATUS.ready`` is set. A
+photons are discarded until that clear ends and ``STATUS.ready`` is set. When
+the write that sets ``enable`` finds no search running, the clear starts two
+``clk_core`` cycles after the write is accepted, and the first ``STATUS`` read
+that shows ``ready`` is one accepted 258 ``clk_cfg`` cycles after the write. A
 swap that has been taken is searched and reported even if ``enable`` falls
 before its search starts.
 
@@ -224,7 +227,9 @@ merged with the old value, so a write of 0x1000 to ``PERIOD`` stores 256, and
 a write of 0x10 with only ``wstrb[0]`` to a ``PERIOD`` of 0x400 stores 0x410. ``WINDOW`` counts as
 written only when ``wstrb[1:0]`` is not 0. After ``rst_core_n`` the first
 search uses ``WINDOW``, and the tracked window start survives a disable and
-enable. The period settings, ``THRESHOLD`` and ``MIN_EXCESS`` are all latched
+enable. ``rst_core_n`` sets the tracked window start to 0, so from the swap of
+that first search until it decides, ``STATUS[26:16]`` reads 0 unless ``WINDOW``
+is written. The period settings, ``THRESHOLD`` and ``MIN_EXCESS`` are all latched
 when a set starts to accumulate. ``DISCARDED`` counts photons only, never
 epoch markers.
 ``UPDATE_CYCLES`` counts from the cycle in which the core takes the swap
@@ -254,6 +259,9 @@ value. A register read may answer before an earlier code write has finished,
 because the two use different resources. Only one write and one read
 are in progress at a time. A write's response is given when it has taken
 effect, so for the code memory a few cycles later than for a register.
+Outside a search, a code read that waits behind a code write starts when the
+write's response is offered, so it is answered exactly as many ``clk_cfg``
+cycles after that response as a code read alone is after its acceptance.
 
 The chip stream of a running search has priority on the code memory, and an
 AXI access to it waits for a cycle that the search leaves free. A code word

@@ -510,6 +510,129 @@ the kit's scan flops in eight ``clk_core`` chains and one each for ``clk_cfg``
 and ``clk_ts``, stitched by placement. No chain ends on a synchronizer's first
 stage.
 
+Verification
+------------
+
+The testbench checks the block at its ports against the reference model. Its
+twelve runs are the ones that sign-off uses for its bench, coverage, mutant and
+gate-level checks, and sign-off's design check allows no more than twelve, so
+new checks go into the existing runs. The workload run stays exactly as it
+was, because its activity gives the power figure. ``make initial-states``
+repeats every run from zeros, ones and 20 random initial states, and ``make
+trace-compare`` compares every output port at each clock edge with release
+1.2's RTL (commit 96ce50a).
+
+Mutants
+~~~~~~~
+
+Sign-off's mutants check of release 1.3 (run r22) left five survivors. Three
+are now killed by checks in existing runs, and two change no port.
+
+======= ============================================ ===============================================
+Mutant  Change                                       Answer
+======= ============================================ ===============================================
+19      ``u_axi``: a code write starts whether or    ``test=code``, check ``code_read_behind_write``.
+        not the engine is busy, its acknowledge is   The write starts again in the cycle that
+        high or the core is in reset                 completes it, which holds the request one
+                                                     ``clk_cfg`` cycle longer, so a read that waits
+                                                     behind it answers one cycle late. The check
+                                                     runs at the end, so that the run's search part
+                                                     keeps its timing, on which the kill of control
+                                                     mutant 97 depends.
+26      ``u_seq``: clearing ``enable`` while the     ``test=enable``, check
+        core waits for a search leaves it waiting    ``enable_ready_after_wait``. The next enable
+        instead of off                               skips the off state, so a ``STATUS`` read
+                                                     accepted 257 ``clk_cfg`` cycles after it
+                                                     already shows ``ready``.
+27      ``u_seq``: ``tracked_window`` has no reset   ``test=resets``, check ``reset_window``.
+                                                     ``STATUS`` shows the start tracked before
+                                                     ``rst_core_n`` during the first search after it.
+92      ``u_corr``: in a group that wraps at P, bit  Equivalent at 24 lanes, see below
+        0 of the slot that decides a bank's first
+        clear is stuck at 1
+103     ``u_ph_fifo``: the gates of the store words  Equivalent, see below
+        lose their reset term
+======= ============================================ ===============================================
+
+Mutant 92. Only the take group in which the final pass's clear begins has
+both cleared and uncleared slots, so the slot index matters only when that
+group also wraps at P. Working the group arithmetic of ``mng_corr`` through
+every P from 256 to 2,048 and every h0 at 24 lanes leaves one case, P mod 4 =
+1 with h0 = P - 23. There the mutant clears bank 1's word 0 (bin 1) when that
+group is taken instead of at the word's last take. The only later read of bin
+1 is the last bin of the stream, which no lane uses (lane 23 of the final pass
+ends two bins before it), and the word is still cleared at its last take. A
+run at P = 257 and h0 = 234 with the mutant gave the same four records as
+without it. At another ``LANES`` the case must be worked again.
+
+Mutant 103. A store word has no reset. With the term it loads the port
+registers while the write side is in reset, and without it the word holds.
+Both pointers restart at 0 and a word is popped only after the synchronized
+write pointer shows it written, so every word is written after the reset
+before it is read, and neither value reaches a port.
+
+Sign-off draws its mutants from the text of each RTL expression and redraws
+one that a proof shows equivalent, so the draw follows the RTL and not the
+bench. With the frozen RTL and this bench it drew the same mutants under the
+same numbers as in run r22. A change of the RTL can renumber or redraw them,
+and this table must then be worked again.
+
+Reset terms of the local gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every local gate's enable is forced high while its domain's synchronized
+reset is asserted (section "Clock gating and power"). In silicon the
+asynchronous reset clears the flops behind a closed gate anyway. The term is
+needed where a reset is already low at power-up, as in simulation, because the
+reset then never falls and a flop is cleared only at a clock edge. The table
+gives, for each kind of gate, the check that fails without its term, or why no
+flop behind the gate needs that edge. ``make gate-resets`` runs ``test=code``
+from zeros, ones and 100 random states on a copy of the RTL without each of
+four terms, and fails unless the run fails. The write gate's case is ``make
+initial-states-selftest``.
+
+============================== ================================================ ==============================
+Gate                           Check that fails without the term, or argument   Shown by
+============================== ================================================ ==============================
+u_axi.u_cg_write               ``test=axi`` reads the configuration registers   ``make
+                               at their reset values                            initial-states-selftest``,
+                                                                                from zeros
+u_seq.u_cg_marker              ``test=code``, ``power_up_registers``:           ``make gate-reset-marker``
+                               ``STATUS[2]``
+u_seq.u_cg_discard             ``test=code``, ``power_up_registers``:           ``make gate-reset-discard``
+                               ``DISCARDED``
+u_seq.u_cg_record              ``test=code``, ``power_up_registers``:           ``make gate-reset-record``
+                               ``UPDATE_CYCLES`` and ``PHOTONS``
+u_seq.u_cg_search              Every flop loads at the swap or at the start of  argument
+                               its search, before a record uses it
+u_seq.u_cg_update              ``update_count`` loads 1 at every swap, and      argument
+                               ``UPDATE_CYCLES`` takes it only at that swap's
+                               record
+u_seq.u_cg_photon              ``photon_count`` restarts at the first marker    argument
+                               and at every swap, before any photon counts,
+                               and ``photon_held`` loads at the swap
+u_rec.g_slot[s].u_cg_slot      Slot data has no reset and is read only after a  argument
+                               push writes it
+u_rec.u_cg_head                Head data has no reset, so it holds no record in argument
+                               reset with or without the term, and the head
+                               loads at the push that raises ``rec_valid``
+u_axi.u_cg_engine              The access registers have no reset and load at   argument
+                               the edge that raises the request of every code
+                               access
+u_ph_fifo.g_word[w].u_cg_word  Mutant 103 above                                 argument
+u_cg_code                      ``test=code``: with its enable flop reset to 0,  ``make gate-reset-code``
+                               the code port's acknowledge can keep a power-up
+                               1 in the idle state, which no request clears,
+                               so the first code write is never answered
+                               (``axi_okay``)
+============================== ================================================ ==============================
+
+With the term of each of the seven argued kinds removed in turn, ``make
+initial-states`` still passed every run from zeros, ones and 20 random states.
+That supports the arguments but proves nothing, since the code gate's case
+also passed there and fails only from 18 of 300 random states of
+``test=code``.
+
 Memories
 --------
 
