@@ -733,7 +733,9 @@ eleven, from 15 um inside each core edge at 206.8 um. Every point of the band
 is then within about 131 um of a site, against the 150 um that a fix may have
 to reach. The SRAM read registers sit at the band's edges and are covered
 too. ``check-spares`` measures the largest distance from a flop of the design
-to the centre of its nearest group on the placed and the final database.
+to the centre of its nearest group on the placed and the final database. In
+trial r24 the worst is 130.5 um (``u_corr.queue[3][63]`` to group ``corr_14``)
+on both.
 
 The groups are created after global placement (``flow/spares.tcl``) and
 legalized with the design. Once legal, every spare is FIRM, and the gates and
@@ -813,12 +815,14 @@ top balances its neighbours to that mean.
 Status
 ------
 
-Release 1.3 is commit e23b02d, signed off by its release run r22. It is a
-full implementation of the RTL with the local clock gates of section "Clock
-gating and power", and draws 22.77 mW on release 1.2's workload against
-37.10 mW. The RTL is frozen at that commit: a later change of ``rtl/`` needs
-an issue that names its reason. Release 1.2 is commit a2ce80c, signed off by
-its release run r15. It added ``PHOTONS`` as an ECO on release 1.1's routed
+Release 1.4 is a full implementation of release 1.3's RTL (commit e23b02d)
+with the spare groups of section "Spare cells", the fill measurement of the
+integration notes and the checks of section "Verification". The RTL is
+unchanged and stays frozen: a later change of ``rtl/`` needs a failing test or
+report as its reason, named in its commit. Release 1.3 is commit e23b02d,
+signed off by its release run r22, and draws 22.77 mW on release 1.2's
+workload against 37.10 mW. Release 1.2 is commit a2ce80c, signed off by its
+release run r15. It added ``PHOTONS`` as an ECO on release 1.1's routed
 database, and its change of the RTL, model and bench is merged into
 ``rtl/``, ``model/`` and ``tb/``. Release 1.1 is commit 4ffc436, signed off
 by its release run r12. Release 1.0 (commit dba0fe8, run r10) came before it.

@@ -33,6 +33,8 @@ r19    65d4608      ECO on r18, record    +0.388    0         +0.059    0       
 r20    9292a34      release, stopped      --        --        --        --       --       stopped in routing
 r21    c545f2e      GDS, record 1 fail    +0.424    0         +0.070    0        0        803,291
 r22    e23b02d      release, clean clone  +0.424    0         +0.070    0        0        803,291
+r23    48a6852      GDS, sign-off         +0.393    0         +0.082    0        0        818,782, spares in
+r24    ccf01e7      GDS, record           +0.395    0         +0.071    0        0        818,772
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -57,4 +59,7 @@ first full build of release 1.3, two clones side by side) and
 the stopped release attempt r20) and ``r21-trial.rst`` (a tie cell for each
 SRAM input) and ``r22-release.rst`` (release 1.3 from a clean checkout, with
 release 1.2 beside it) and ``r22-fill.rst`` (fill's effect on the r22
-layout, measured on a filled copy of its database).
+layout, measured on a filled copy of its database), ``r23-spares.rst`` (the
+first build with spare groups, whose code memory branch would pass 2.7 ns
+with fill) and ``r24-trial.rst`` (the clock trim in the ECO's electrical
+rounds, the record run and the own checks of release 1.4).

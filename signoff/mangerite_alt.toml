@@ -104,10 +104,20 @@ figure = "bench_update_cycles_p2047"
 min = 5706
 max = 5706
 
-# Release 1.3 draws at least 10% less than release 1.2 on the same workload (37.10 mW, run r15)
+# Release 1.4 adds spares that draw leakage only, so power stays within 0.3 mW of release
+# 1.3's 22.77 mW (run r22) on the same workload, and the slack margins stay release 1.3's
 [[goal]]
 figure = "power_mw"
-max = 33.4
+min = 22.47
+max = 23.07
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.2
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
 
 # Hand-off views of the release layout, committed beside their generators
 [[rebuilt]]

@@ -36,23 +36,23 @@ set_timing_derate -late 1.05 -net_delay
 # and its late arrival for -max, derates included. Each input budget below adds that arrival at this
 # corner and each output budget subtracts it (ns):
 #   clock        mean   early    late  register
-#   clk_core   1.6103  1.5298  1.6908  u_corr.g_lane[22].u_lane.acc_high[9]$_SDFF_PP0_/CLK
-#   clk_cfg    1.5421  1.4682  1.6228  u_axi.min_excess[22]$_DFFE_PN0P_/CLK
-#   clk_ts     0.7589  0.7212  0.7971  u_ph_fifo.store[165]$_DFF_P_/CLK
+#   clk_core   1.5977  1.5178  1.6776  u_corr.window[3][13]$_DFFE_PP_/CLK
+#   clk_cfg    1.5505  1.4731  1.6281  u_axi.write_code_addr[1]$_DFFE_PP_/CLK
+#   clk_ts     0.7478  0.7103  0.7850  u_ph_fifo.store[66]$_DFF_P_/CLK
 
 # East record port
 # Budgets from the mean clk_core arrival: in max 4.3, in min 0.0, out max 3.9, out min 0.0
-set_input_delay -clock clk_core -max 5.9908 [get_ports rec_ready]
-set_input_delay -clock clk_core -min 1.5298 [get_ports rec_ready]
-set_output_delay -clock clk_core -max 2.2092 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock clk_core -min -1.5298 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock clk_core -max 5.9776 [get_ports rec_ready]
+set_input_delay -clock clk_core -min 1.5178 [get_ports rec_ready]
+set_output_delay -clock clk_core -max 2.2224 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock clk_core -min -1.5178 [get_ports {rec_data[*] rec_valid}]
 
 # North AXI4-Lite port
 # Budgets from the mean clk_cfg arrival: in max 9.5, in min 0.0, out max 9.5, out min 0.0
-set_input_delay -clock clk_cfg -max 11.1228 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_cfg -min 1.4682 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_cfg -max 7.8772 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_cfg -min -1.4682 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_input_delay -clock clk_cfg -max 11.1281 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_input_delay -clock clk_cfg -min 1.4731 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_output_delay -clock clk_cfg -max 7.8719 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_output_delay -clock clk_cfg -min -1.4731 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # West photon port
 # Budgets against the clk_ts edge at the port: in max 4.5, in min 0.4
@@ -63,18 +63,18 @@ set_input_delay -clock clk_ts -min 0.4 [get_ports {ph_epoch ph_time[*] ph_valid}
 # Budgets from the mean clk_core arrival: in max 4.35, in min 0.0, out max 4.35, out min 0.0
 # Budgets from the mean clk_cfg arrival: in max 8.7, in min 0.0, out max 8.7, out min 0.0
 # Budgets from the mean clk_ts arrival: in max 5.0, in min 0.0, out max 5.0, out min 0.0
-set_input_delay -clock clk_core -max 6.0408 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 1.5298 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 2.6592 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.5298 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_cfg -max 10.3228 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_cfg -min 1.4682 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_cfg -max 7.0772 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_cfg -min -1.4682 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_ts -max 5.7971 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_ts -min 0.7212 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_ts -max 4.2029 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_ts -min -0.7212 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -max 6.0276 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 1.5178 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 2.6724 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.5178 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 10.3281 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_cfg -min 1.4731 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_cfg -max 7.0719 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_cfg -min -1.4731 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_ts -max 5.7850 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_ts -min 0.7103 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_ts -max 4.2150 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_ts -min -0.7103 [get_ports {scan_out[9]}]
 
 # Resets. A zero input delay against each reset's own clock gives the first stage of its
 # synchronizer a clocked start, which the bound under the exceptions then replaces.

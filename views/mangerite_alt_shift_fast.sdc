@@ -34,45 +34,45 @@ set_timing_derate -late 1.05 -net_delay
 # and its late arrival for -max, derates included. Each input budget below adds that arrival at this
 # corner and each output budget subtracts it (ns):
 #   clock        mean   early    late  register
-#   clk_core   1.0676  1.0143  1.1210  u_corr.g_lane[23].u_lane.acc_low[17]$_DFF_P_/CLK
-#   clk_cfg    1.0351  0.9830  1.0865  u_axi.write_code_addr[0]$_DFFE_PP_/CLK
-#   clk_ts     0.4818  0.4578  0.5060  u_ph_fifo.store[70]$_DFF_P_/CLK
+#   clk_core   1.0618  1.0087  1.1149  u_corr.groups_q[12]$_DFFE_PP_/CLK
+#   clk_cfg    1.0405  0.9884  1.0925  u_axi.window[10]$_DFFE_PN0P_/CLK
+#   clk_ts     0.4749  0.4512  0.4986  u_ph_fifo.store[368]$_DFF_P_/CLK
 
 # East record port
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.1210 [get_ports rec_ready]
-set_input_delay -clock clk_core -min 1.0143 [get_ports rec_ready]
-set_output_delay -clock clk_core -max 8.8790 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock clk_core -min -1.0143 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock clk_core -max 11.1149 [get_ports rec_ready]
+set_input_delay -clock clk_core -min 1.0087 [get_ports rec_ready]
+set_output_delay -clock clk_core -max 8.8851 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock clk_core -min -1.0087 [get_ports {rec_data[*] rec_valid}]
 
 # North AXI4-Lite port
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_cfg -max 11.0865 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_cfg -min 0.9830 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_cfg -max 8.9135 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_cfg -min -0.9830 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_input_delay -clock clk_cfg -max 11.0925 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_input_delay -clock clk_cfg -min 0.9884 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_output_delay -clock clk_cfg -max 8.9075 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_output_delay -clock clk_cfg -min -0.9884 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # West photon port
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0
-set_input_delay -clock clk_ts -max 10.5060 [get_ports {ph_epoch ph_time[*] ph_valid}]
-set_input_delay -clock clk_ts -min 0.4578 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -max 10.4986 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -min 0.4512 [get_ports {ph_epoch ph_time[*] ph_valid}]
 
 # Scan ports, each against its chain's clock
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 11.1210 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 1.0143 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 8.8790 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -1.0143 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_cfg -max 11.0865 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_cfg -min 0.9830 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_cfg -max 8.9135 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_cfg -min -0.9830 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_ts -max 10.5060 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_ts -min 0.4578 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_ts -max 9.4940 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_ts -min -0.4578 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -max 11.1149 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 1.0087 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 8.8851 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -1.0087 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 11.0925 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_cfg -min 0.9884 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_cfg -max 8.9075 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_cfg -min -0.9884 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_ts -max 10.4986 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_ts -min 0.4512 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_ts -max 9.5014 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_ts -min -0.4512 [get_ports {scan_out[9]}]
 
 # Resets. A zero input delay against each reset's own clock gives the first stage of its
 # synchronizer a clocked start, which the bound under the exceptions then replaces.

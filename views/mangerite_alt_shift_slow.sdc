@@ -34,45 +34,45 @@ set_timing_derate -late 1.05 -net_delay
 # and its late arrival for -max, derates included. Each input budget below adds that arrival at this
 # corner and each output budget subtracts it (ns):
 #   clock        mean   early    late  register
-#   clk_core   2.5684  2.4400  2.6968  u_sf.min_excess_q[12]$_DFFE_PP_/CLK
-#   clk_cfg    2.4597  2.3434  2.5900  u_axi.min_excess[22]$_DFFE_PN0P_/CLK
-#   clk_ts     1.2365  1.1748  1.2985  u_ph_fifo.store[251]$_DFF_P_/CLK
+#   clk_core   2.5447  2.4174  2.6719  u_fold.s1_low[1]$_DFF_P_/CLK
+#   clk_cfg    2.4732  2.3486  2.5958  u_axi.write_code_addr[3]$_DFFE_PP_/CLK
+#   clk_ts     1.2191  1.1582  1.2801  u_ph_fifo.store[71]$_DFF_P_/CLK
 
 # East record port
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 12.6968 [get_ports rec_ready]
-set_input_delay -clock clk_core -min 2.4400 [get_ports rec_ready]
-set_output_delay -clock clk_core -max 7.3032 [get_ports {rec_data[*] rec_valid}]
-set_output_delay -clock clk_core -min -2.4400 [get_ports {rec_data[*] rec_valid}]
+set_input_delay -clock clk_core -max 12.6719 [get_ports rec_ready]
+set_input_delay -clock clk_core -min 2.4174 [get_ports rec_ready]
+set_output_delay -clock clk_core -max 7.3281 [get_ports {rec_data[*] rec_valid}]
+set_output_delay -clock clk_core -min -2.4174 [get_ports {rec_data[*] rec_valid}]
 
 # North AXI4-Lite port
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_cfg -max 12.5900 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_cfg -min 2.3434 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_cfg -max 7.4100 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_cfg -min -2.3434 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_input_delay -clock clk_cfg -max 12.5958 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_input_delay -clock clk_cfg -min 2.3486 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
+set_output_delay -clock clk_cfg -max 7.4042 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
+set_output_delay -clock clk_cfg -min -2.3486 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # West photon port
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0
-set_input_delay -clock clk_ts -max 11.2985 [get_ports {ph_epoch ph_time[*] ph_valid}]
-set_input_delay -clock clk_ts -min 1.1748 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -max 11.2801 [get_ports {ph_epoch ph_time[*] ph_valid}]
+set_input_delay -clock clk_ts -min 1.1582 [get_ports {ph_epoch ph_time[*] ph_valid}]
 
 # Scan ports, each against its chain's clock
 # Budgets from the mean clk_core arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_cfg arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
 # Budgets from the mean clk_ts arrival: in max 10.0, in min 0.0, out max 10.0, out min 0.0
-set_input_delay -clock clk_core -max 12.6968 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk_core -min 2.4400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk_core -max 7.3032 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -min -2.4400 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_cfg -max 12.5900 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_cfg -min 2.3434 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_cfg -max 7.4100 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_cfg -min -2.3434 [get_ports {scan_out[8]}]
-set_input_delay -clock clk_ts -max 11.2985 [get_ports {scan_in[9]}]
-set_input_delay -clock clk_ts -min 1.1748 [get_ports {scan_in[9]}]
-set_output_delay -clock clk_ts -max 8.7015 [get_ports {scan_out[9]}]
-set_output_delay -clock clk_ts -min -1.1748 [get_ports {scan_out[9]}]
+set_input_delay -clock clk_core -max 12.6719 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk_core -min 2.4174 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_core -max 7.3281 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk_core -min -2.4174 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_cfg -max 12.5958 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_cfg -min 2.3486 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_cfg -max 7.4042 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_cfg -min -2.3486 [get_ports {scan_out[8]}]
+set_input_delay -clock clk_ts -max 11.2801 [get_ports {scan_in[9]}]
+set_input_delay -clock clk_ts -min 1.1582 [get_ports {scan_in[9]}]
+set_output_delay -clock clk_ts -max 8.7199 [get_ports {scan_out[9]}]
+set_output_delay -clock clk_ts -min -1.1582 [get_ports {scan_out[9]}]
 
 # Resets. A zero input delay against each reset's own clock gives the first stage of its
 # synchronizer a clocked start, which the bound under the exceptions then replaces.
