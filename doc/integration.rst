@@ -90,34 +90,42 @@ TopMetal1    25%        10.4%     39.9%
 TopMetal2    25%        0%        0%
 ============ ========== ========= =========== ===============================
 
-Fill adds capacitance to our wires. We measured what it takes on the r22
-layout (``make fill-measure``) by putting the flow platform's fill
-(``density_fill`` with its rules) into a copy of the final database. The
+On the release 1.4 layout (trial r24) the filled copy reads within 0.2
+points of these figures on every layer.
+
+Fill adds capacitance to our wires. We measured what it takes on the release
+1.4 layout (trial r24, ``make fill-measure``) by putting the flow platform's
+fill (``density_fill`` with its rules) into a copy of the final database. The
 extraction does not read fill objects, so the copy holds the fill shapes as
 a grounded net, which both the flow's extraction and the sign-off command
-see. The total wire capacitance rose by 4.5% (418.9 to 437.9 pF at the slow
+see. The total wire capacitance rose by 4.5% (420.7 to 439.7 pF at the slow
 corner). The sign-off command timed the copy in both modes at every corner,
 and the clock figures are the project's clock check at the slow corner:
 
 ================================ ================ ================ ==========
 Figure (ns)                      Without fill     With fill        Target
 ================================ ================ ================ ==========
-Setup, slow corner               +0.424           +0.399           0 or more
-Hold, fast corner                +0.070           +0.076           0 or more
-Hold, slow corner                +0.247           +0.217           0 or more
-``clk_core`` insertion           2.360 to 2.644   2.384 to 2.687   2.3 to 2.7
-``clk_core`` skew                0.284            0.304            0.6
-``clk_ts`` insertion             1.054 to 1.416   1.086 to 1.475   2.7
-Gate band                        0.152            0.158            0.3
+Setup, slow corner               +0.395           +0.301           +0.2
+Hold, fast corner                +0.071           +0.078           +0.05
+Hold, slow corner                +0.244           +0.221           +0.05
+``clk_core`` insertion           2.359 to 2.640   2.384 to 2.667   2.3 to 2.7
+``clk_core`` skew                0.281            0.283            0.6
+``clk_ts`` insertion             1.052 to 1.362   1.083 to 1.435   2.7
+Gate band                        0.159            0.164            0.3
 ================================ ================ ================ ==========
 
-So fill takes 24 ps of setup slack and leaves 13 ps of ``clk_core``
-insertion under 2.7 ns. The Liberty views are of the block without fill.
-With fill, their clock tree paths grow by up to 43 ps at the slow corner
-(``clk_core`` 2.594 to 2.638 ns at its latest pin, ``clk_ts`` 1.297 to
-1.339 ns), 21 ps at the typical and 13 ps at the fast corner, and the top
-should allow for that in its clock balance. Every target still holds, so
-nothing here calls for fill in the block's own GDS.
+So fill takes 95 ps of setup slack, most of it on the worst path's long
+wire (``u_seq.accumulate_set`` to ``u_fold.s1_rem[1]``), and leaves 33 ps of
+``clk_core`` insertion under 2.7 ns. The Liberty views are of the block
+without fill. With fill, their clock tree paths grow by up to 57 ps at the
+slow corner (``clk_core`` 2.592 to 2.619 ns at its latest pin, ``clk_ts``
+1.241 to 1.298 ns), 31 ps at the typical and 17 ps at the fast corner, and
+the top should allow for that in its clock balance. Every target still holds,
+so nothing here calls for fill in the block's own GDS. On release 1.3's
+layout the same measurement took 24 ps of setup and left 13 ps of insertion
+(``runs/r22-fill.rst``). Trial r23, before the ECO's clock trim (review row
+DR-37), had its latest ``clk_core`` flop at 2.679 ns, which fill would have
+taken past 2.7 ns.
 
 Note that the figures are an estimate, not a bound. Grounded fill reads more
 capacitance than the chip's floating fill. But the platform's rules leave
