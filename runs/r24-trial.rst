@@ -51,12 +51,15 @@ bench, coverage and mutants checks on the merged bench
 branch coverage at 99.8% and 98.1%.
 
 Every own check and self-test passed on this layout, one after another from
-19:09 to 19:50 UTC: floorplan, spares on the placed and final databases (worst
+19:09 to 20:05 UTC: floorplan, spares on the placed and final databases (worst
 reach 130.5 um, 0 of 1,040 spares moved), clocks, scan shift simulation (10
 chains), stricter antenna reading (0 markers), LEF (equal to release 1.3's),
 Liberty, latency and SDC, the four-state reset simulation, the ``PHOTONS``
-saturation test, the trace comparison against 96ce50a and the 264
-initial-state runs, each with its self-test.
+saturation test, the trace comparison against 96ce50a, the 264
+initial-state runs, the four gate reset cases and the fill measurement, each
+with its self-test. The merged bench also passed sign-off's 24 gate-level runs
+(``build/signoff/bench_record``, which renewed the bench and power rows of
+``runs/signoff.csv`` with the same figures).
 
 The fill measurement on this layout is in the integration notes (section
 "Fill and density").
