@@ -90,11 +90,12 @@ TopMetal1    25%        10.4%     39.9%
 TopMetal2    25%        0%        0%
 ============ ========== ========= =========== ===============================
 
-On the release 1.4 layout (trial r24) the filled copy reads within 0.2
-points of these figures on every layer.
+On the release 1.4 layout (trial r24, which release run r25 rebuilt byte for
+byte) the filled copy reads within 0.2 points of these figures on every layer.
 
 Fill adds capacitance to our wires. We measured what it takes on the release
-1.4 layout (trial r24, ``make fill-measure``) by putting the flow platform's
+1.4 layout (trial r24, ``make fill-measure``, repeated with the same figures
+in release run r25) by putting the flow platform's
 fill (``density_fill`` with its rules) into a copy of the final database. The
 extraction does not read fill objects, so the copy holds the fill shapes as
 a grounded net, which both the flow's extraction and the sign-off command

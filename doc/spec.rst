@@ -815,8 +815,9 @@ top balances its neighbours to that mean.
 Status
 ------
 
-Release 1.4 is a full implementation of release 1.3's RTL (commit e23b02d)
-with the spare groups of section "Spare cells", the fill measurement of the
+Release 1.4 is commit c8b94f8, signed off by its release run r25. It is a
+full implementation of release 1.3's RTL (commit e23b02d) with the spare
+groups of section "Spare cells", the fill measurement of the
 integration notes and the checks of section "Verification". The RTL is
 unchanged and stays frozen: a later change of ``rtl/`` needs a failing test or
 report as its reason, named in its commit. Release 1.3 is commit e23b02d,

@@ -35,6 +35,7 @@ r21    c545f2e      GDS, record 1 fail    +0.424    0         +0.070    0       
 r22    e23b02d      release, clean clone  +0.424    0         +0.070    0        0        803,291
 r23    48a6852      GDS, sign-off         +0.393    0         +0.082    0        0        818,782, spares in
 r24    ccf01e7      GDS, record           +0.395    0         +0.071    0        0        818,772
+r25    c8b94f8      release, clean clone  +0.395    0         +0.071    0        0        818,772
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -62,4 +63,6 @@ release 1.2 beside it) and ``r22-fill.rst`` (fill's effect on the r22
 layout, measured on a filled copy of its database), ``r23-spares.rst`` (the
 first build with spare groups, whose code memory branch would pass 2.7 ns
 with fill) and ``r24-trial.rst`` (the clock trim in the ECO's electrical
-rounds, the record run and the own checks of release 1.4).
+rounds, the record run and the own checks of release 1.4) and
+``r25-release.rst`` (release 1.4 from a clean checkout, with release 1.3
+beside it).
