@@ -325,6 +325,29 @@ photons-saturation-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
 	done < tests/cases/photons_no_saturation.expected
 	@echo "photons-saturation-selftest: the wrapping count was caught"
 
+# Search timing of the RTL at every P from 256 to 2,048, at each lane count of
+# SEARCH_LANES: UPDATE_CYCLES and its steps, the clear against the decision, and the
+# search busy flag after the record
+SEARCH_LANES ?= 24 26 29 32 37
+
+.PHONY: search-timing search-timing-selftest
+search-timing: $(DESIGN_JSON) $(RTL_FILES) | $(B)
+	@mkdir -p $(B)/search_timing; status=0; pids=""; \
+	for lanes in $(SEARCH_LANES); do \
+	  tests/search_timing.sh $$lanes $(B)/search_timing/l$$lanes > $(B)/search_timing/l$$lanes.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for lanes in $(SEARCH_LANES); do cat $(B)/search_timing/l$$lanes.txt; done; \
+	exit $$status
+
+# The harness must fail at 40 lanes, where the clear of a short period ends after the decision
+search-timing-selftest: $(DESIGN_JSON) $(RTL_FILES) | $(B)
+	! tests/search_timing.sh 40 $(B)/search_timing_40 256 259 > $(B)/search_timing_40.log 2>&1
+	@while read -r pattern; do \
+	  grep -Eq "$$pattern" $(B)/search_timing_40.log || { echo "search-timing-selftest: no line matches '$$pattern'"; cat $(B)/search_timing_40.log; exit 1; }; \
+	done < tests/cases/search_timing_40_lanes.expected
+	@echo "search-timing-selftest: the late clear was caught"
+
 # Congestion map of the global route, trunk figures, pin map, hand-off views, the
 # floorplan picture, the fill measurement and the spare checks
 include flow/congestion.mk flow/figures.mk flow/views.mk flow/latency.mk flow/sdc.mk flow/floorplan_image.mk flow/trace.mk flow/initial.mk flow/fill.mk flow/spares.mk
