@@ -194,7 +194,8 @@ supply-sources: $(B)/final.odb
 # target fails if any of them failed.
 EXTRA_DRC_OUT := build/signoff/$(DESIGN)_extra_drc
 SIGNOFF_CHECKS := $(OWN_CHECKS) photons-saturation photons-saturation-selftest trace-compare trace-compare-selftest \
-  initial-states initial-states-selftest gate-resets fill-measure fill-measure-selftest
+  initial-states initial-states-selftest gate-resets fill-measure fill-measure-selftest search-timing \
+  search-timing-selftest
 
 signoff: $(B)/final.gds $(B)/final.v supply-sources congestion-map views
 	@status=0; \

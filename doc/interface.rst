@@ -81,8 +81,9 @@ Record port
 
 A record is offered with ``rec_valid`` high and is taken in a ``clk_core`` cycle
 in which ``rec_valid`` and ``rec_ready`` are both high. ``rec_data`` is stable
-while ``rec_valid`` waits. Up to four records are queued. A record that finds
-the queue full is dropped, ``RECORDS_LOST`` counts it, and the next record that
+while ``rec_valid`` waits. Up to four records are held, the one offered on
+``rec_data`` included. A record that finds four held, none of them taken in
+that cycle, is dropped, ``RECORDS_LOST`` counts it, and the next record that
 is queued has its records-lost flag set. Records leave in the order they were
 formed.
 
@@ -152,9 +153,15 @@ P = 2,048 and 32 lanes (``UPDATE_CYCLES`` shows the figure).
 A swap needs the other set to be clear and the previous search's decision to
 be made. When either is missing at the marker, the swap is held back to the
 first later marker at which both hold, photons keep counting into the current
-set, and its record has ``overrun`` set. The window start of a search is the
-one that the previous search decided, or the value last written to ``WINDOW``
-if it was written since the previous swap, reduced modulo the set's P.
+set, and its record has ``overrun`` set. The searched set is clear by the
+cycle in which its record is offered to the queue, and ``STATUS[3]`` falls in
+the next ``clk_core`` cycle, from which a marker can be a swap. Only at 39 or
+40 lanes (``PARAM[7:0]``) and P of 260 or less can the clear end later, and
+``STATUS[3]`` then falls up to 10 cycles after the record.
+
+The window start of a search is the one that the previous search decided, or
+the value last written to ``WINDOW`` if it was written since the previous
+swap, reduced modulo the set's P.
 
 Register changes take effect at the next swap, except ``CTRL.enable``.
 Clearing ``enable`` stops accumulation at once and discards the set that is
@@ -207,9 +214,13 @@ Offset Name           Access Reset        Fields
 ====== ============== ====== ============ ===========================================
 
 Rows marked * are core resources. They live in the ``clk_core`` domain and
-answer SLVERR, with read data 0 and no effect, while the core is in reset. A
-code write that meets the assertion of ``rst_core_n`` answers SLVERR, and the
-word may or may not have been written.
+answer SLVERR, with read data 0 and no effect, while the core is in reset.
+The slave sees the core reset from the third or fourth rising ``clk_cfg`` edge
+after ``rst_core_n`` falls, and a request accepted from then on answers
+SLVERR. One accepted earlier may complete normally, with the value before or
+after the reset. A code access that has not answered when the slave sees the
+core reset answers SLVERR, and a code write's word may or may not have been
+written.
 ``PARAM`` reads 0x820 at 32 lanes.
 
 Chip ``j`` of code ``c`` is bit ``j mod 16`` of code word ``128c + j div 16``. A
@@ -217,17 +228,22 @@ code write with ``wstrb[0]`` writes bits 7:0 and with ``wstrb[1]`` bits 15:8.
 The code memory keeps its contents through every reset.
 
 ``STATUS.ready`` is set while ``enable`` is set and the clear has finished.
-``STATUS[2]`` is the index of the accumulating set, ``STATUS[3]`` is set from
-a swap until its search has decided and cleared, ``STATUS[4]`` says that the
-current period's swap has been held back, and ``STATUS[26:16]`` shows the
-window start before it is reduced modulo P.
+``STATUS[1]`` is set by an epoch marker that the core takes, and falls when
+``enable`` is cleared or ``rst_core_n`` or ``rst_ts_n`` is asserted.
+``STATUS[2]`` is the index of the accumulating set. When no set accumulates,
+it keeps the last set's index, 0 after ``rst_core_n``. ``STATUS[3]`` is set
+from a swap until its search has decided and cleared, ``STATUS[4]`` says that
+the current period's swap has been held back, and ``STATUS[26:16]`` shows the
+window start before it is reduced modulo P. When ``enable`` is cleared,
+``ready`` falls one ``clk_core`` cycle before epoch seen and swap held back.
 
 Writes to ``PERIOD`` and ``INT_EPOCHS`` are clamped after the byte strobes are
 merged with the old value, so a write of 0x1000 to ``PERIOD`` stores 256, and
-a write of 0x10 with only ``wstrb[0]`` to a ``PERIOD`` of 0x400 stores 0x410. ``WINDOW`` counts as
-written only when ``wstrb[1:0]`` is not 0. After ``rst_core_n`` the first
-search uses ``WINDOW``, and the tracked window start survives a disable and
-enable. ``rst_core_n`` sets the tracked window start to 0, so from the swap of
+a write of 0x10 with only ``wstrb[0]`` to a ``PERIOD`` of 0x400 stores 0x410.
+``WINDOW`` counts as written only when ``wstrb[1:0]`` is not 0. A ``WINDOW``
+write still pending at ``rst_cfg_n`` stays pending with ``WINDOW``'s reset
+value, 0. After ``rst_core_n`` the first search uses ``WINDOW``, and the
+tracked window start survives a disable and enable. ``rst_core_n`` sets the tracked window start to 0, so from the swap of
 that first search until it decides, ``STATUS[26:16]`` reads 0 unless ``WINDOW``
 is written. The period settings, ``THRESHOLD`` and ``MIN_EXCESS`` are all latched
 when a set starts to accumulate. ``DISCARDED`` counts photons only, never
@@ -244,8 +260,7 @@ accumulate, keeps running while its swap is held back, and stops at
 ``clk_core`` cycle in which its record is offered to the queue, the cycle in
 which ``UPDATE_CYCLES`` is updated, whether the queue takes the record or
 drops it. Clearing ``enable`` discards the count of the accumulating set with
-the set, and ``PHOTONS`` keeps its value. ``rst_core_n`` sets it to 0, and
-``rst_cfg_n`` and ``rst_ts_n`` leave it.
+the set, and ``PHOTONS`` keeps its value.
 
 Ordering on one register or word
 --------------------------------
@@ -256,12 +271,14 @@ first and the read one ``clk_cfg`` cycle later. Requests to one register or
 to the code memory take effect in the order they were accepted, so a read
 accepted after a write to the same register or code word returns the written
 value. A register read may answer before an earlier code write has finished,
-because the two use different resources. Only one write and one read
-are in progress at a time. A write's response is given when it has taken
+because the two use different resources. Only one write and one read are in
+progress at a time. A write is in progress until its response is taken, and a
+read until its data is taken. A write's response is given when it has taken
 effect, so for the code memory a few cycles later than for a register.
 Outside a search, a code read that waits behind a code write starts when the
-write's response is offered, so it is answered exactly as many ``clk_cfg``
-cycles after that response as a code read alone is after its acceptance.
+write's response is offered, so its ``s_axi_rvalid`` rises exactly as many
+``clk_cfg`` edges after the edge that raises the write's ``s_axi_bvalid`` as
+that of a code read alone rises after the edge that accepts it.
 
 The chip stream of a running search has priority on the code memory, and an
 AXI access to it waits for a cycle that the search leaves free. A code word
@@ -290,16 +307,19 @@ between them.
 =========== ===================================================================
 Reset       Effect when asserted alone
 =========== ===================================================================
-rst_core_n  The core stops. Both histogram sets, the search, the record queue
-            and the core counters are reset, and ``rec_valid`` falls. Both photon
-            FIFO sides are emptied and the epoch is forgotten. Registers keep
-            their values. Core resources answer SLVERR. When it ends and
-            ``enable`` is set, the core clears all histogram memory (512 cycles)
-            and then waits for an epoch marker.
-rst_cfg_n   Registers return to their reset values, so ``enable`` falls and the
-            core behaves as described for clearing it. All AXI ready and valid
-            outputs are held low, and a transfer in progress is abandoned
-            without a response.
+rst_core_n  The core stops. Both histogram sets, the search and the record
+            queue are reset, and ``rec_valid`` falls. ``STATUS``,
+            ``UPDATE_CYCLES``, ``DISCARDED``, ``RECORDS_LOST`` and ``PHOTONS``
+            return to their reset values, except that ``STATUS[26:16]`` shows
+            ``WINDOW``. Both photon FIFO sides are emptied and the epoch is
+            forgotten. The other registers keep their values. Core resources
+            answer SLVERR. When it ends and ``enable`` is set, the core clears
+            all histogram memory (512 cycles) and then waits for an epoch
+            marker.
+rst_cfg_n   The registers that are not core resources return to their reset
+            values, so ``enable`` falls and the core behaves as described for
+            clearing it. All AXI ready and valid outputs are held low, and a
+            transfer in progress is abandoned without a response.
 rst_ts_n    Both photon FIFO sides are emptied and the epoch is forgotten, so
             photons are discarded until the next epoch marker. The set that is
             accumulating keeps its counts and its epoch count, and searches and

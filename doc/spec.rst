@@ -102,7 +102,11 @@ writes (about 10 cycles), ``mng_seq`` starts ``mng_corr`` and ``mng_sf`` on it.
 The correlator clears every word of the searched set through port A behind
 the last read of that word in the final pass. The first words of the final
 pass are read again by the window's wrap at its end, so they are cleared last.
-All 512 words of every bank are cleared whatever P is.
+All 512 words of every bank are cleared whatever P is. The words that no pass
+reads are swept from the search start, one a bank a cycle. With 7 passes of a
+short period the sweep sets the end of the clear, 528 cycles after the swap
+at 37 lanes and P = 256, which is 8 cycles before the surface finder decides.
+Up to 38 lanes the clear ends before the decision at every P (run r26).
 
 A swap waits until the other set is clear and the surface finder has decided
 the recentering. While it waits, photons keep counting into the current set.
@@ -208,29 +212,35 @@ Cycle budget
 
 At P = 2,048 the requirement gives 4,200 cycles from the swap at 32 lanes,
 and the limits allow 104 cycles beyond the passes at any accepted lane count.
-The figures below were counted in simulation of the RTL.
+The table counts ``clk_core`` cycles as ``UPDATE_CYCLES`` does, from the
+cycle that takes the swap marker to the cycle that offers the record, at
+P = 2,048. The figures come from ``make search-timing`` in run r26, which
+prints the cycle of each step of a search on the RTL.
 
-=========================================== ========= =========
-Step                                        32 lanes  24 lanes
-=========================================== ========= =========
-Swap marker to search start (fold drain)    13        13
-Window fill: setup 2, bank read lead 6,
-9 shifts of four bins                       17        17
-Bin stream, passes of 512                   4,096     5,632
-Last accumulate and result copy             2         2
-Result scan after the last pass             32        16
-Surface finder: off-peak sum 1, three
-adds 3, start 1, squaring 14, test 1, done  21        21
-Total                                       4,181     5,701
-Overhead beyond the passes                  85        69
-=========================================== ========= =========
+============================================ ========= =========
+Step                                         32 lanes  24 lanes
+============================================ ========= =========
+Fold drain, up to the search start           13        13
+Setup 2, bank read lead 6                    8         8
+Groups taken                                 4,104     5,638
+Last accumulate and result copy              3         3
+Result scan after the last pass              32        16
+Surface finder after the last result         21        21
+Record offered                               1         1
+Total, ``UPDATE_CYCLES``                     4,182     5,700
+Overhead beyond the passes                   86        68
+============================================ ========= =========
 
-At 32 lanes that leaves 19 cycles of margin against 4,200. At the chosen 24
-lanes the overhead is 69 cycles against the 104 allowed; the last of the 11
-passes needs only 16 of its 24 results, so its scan is shorter. Where P is
+The groups taken are the passes of 512 cycles and the window's groups less
+one (9 groups at 32 lanes, 7 at 24). At 32 lanes that leaves 18 cycles of
+margin against 4,200. At the chosen 24 lanes the overhead is 68 cycles
+against the 104 allowed. The last of the 11 passes needs only 16 of its 24
+results, so its scan is shorter. Where P is
 not a multiple of four, passes alternate between ``floor(P/4)`` and
-``ceil(P/4)`` cycles plus the repeated boundary cycle, which adds 6 cycles at
-P = 2,047 and 24 lanes.
+``ceil(P/4)`` cycles plus the repeated boundary cycle, which adds 4 cycles
+at P = 2,047 and 32 lanes and 6 at 24 lanes. Over every P from 256 to 2,048
+the overhead is largest where P mod 4 is 3, from 74 cycles at 24 lanes to 93
+at 37 lanes, within the 104 allowed (run r26).
 
 Unit boundaries
 ---------------

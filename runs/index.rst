@@ -36,6 +36,7 @@ r22    e23b02d      release, clean clone  +0.424    0         +0.070    0       
 r23    48a6852      GDS, sign-off         +0.393    0         +0.082    0        0        818,782, spares in
 r24    ccf01e7      GDS, record           +0.395    0         +0.071    0        0        818,772
 r25    c8b94f8      release, clean clone  +0.395    0         +0.071    0        0        818,772
+r26    a872384      RTL search timing     --        --        --        --       --       --
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -65,4 +66,5 @@ first build with spare groups, whose code memory branch would pass 2.7 ns
 with fill) and ``r24-trial.rst`` (the clock trim in the ECO's electrical
 rounds, the record run and the own checks of release 1.4) and
 ``r25-release.rst`` (release 1.4 from a clean checkout, with release 1.3
-beside it).
+beside it) and ``r26-search-timing.rst`` (one search at every P and lane
+count on the RTL, for the interface's clear rule and the cycle budget).
