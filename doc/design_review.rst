@@ -34,9 +34,10 @@ DR-6  high     Choosing LANES by cell count alone can pick a    LANES is one of 
                value that misses 4,200 cycles or adds lanes     whose placed count comes nearest 31,000.         placement (runs/),
                that search nothing.                             The overhead beyond the passes is held to 104    ``workload``
                                                                 cycles.
-DR-7  medium   The budget left out the fold drain, the lane     No divider (constant reciprocals), a realigner   ``workload``, ``p2047``
-               latency and a serial divide, and a group across  that reads one word ahead, and a budget of
-               the wrap at P = 2,047 needs one bank twice.      4,168 cycles that counts drain and latency.
+DR-7  medium   The budget left out the fold drain, the lane     No divider (constant reciprocals), a realigner   ``workload``, ``p2047``,
+               latency and a serial divide, and a group across  that reads one word ahead, and a budget that     ``make search-timing``
+               the wrap at P = 2,047 needs one bank twice.      counts drain and latency (specification,
+                                                                section "Cycle budget").
 DR-8  medium   A swap held back by an overrun fires when the    A swap waits for the clear and the decision,     ``overrun``
                clear ends, before the recentering is decided.   and fires at the next epoch marker.
 DR-9  medium   An empty fold gives an excess of 0, whose square A detection also needs the excess above          ``background``

@@ -5,10 +5,10 @@ Mangerite-ALT is the coded photon-counting altimeter processor of one lidar
 beam, a flat IHP SG13G2 block that the chip places three times, each between
 its beam's timestamp front end (west) and the science formatter (east). These
 notes give the chip team what it needs to place, feed, clock and test the
-block. Every figure names the run whose layout it comes from. Release 1.3 is
-a full implementation with local clock gates, and the layout of release run
-r22 is the one handed over. Its pins, outline, supply straps and LEF are
-those of releases 1.1 and 1.2.
+block. Every figure names the run whose layout it comes from. The layout
+handed over is release 1.4's (commit c8b94f8), built by release run r25. It
+is release 1.3's design with spare cells in the base layers, and its pins,
+outline, supply straps and LEF are those of releases 1.1 to 1.3.
 
 Pins
 ----
@@ -45,10 +45,10 @@ The static IR drop analysis of sign-off feeds the block at exactly these
 crossings (252 points on each net), so what it measures is the
 block's own share of the drop. The drops of the block and of the chip's grid
 add, and together they must stay within the specification's 2.5% per rail.
-In run r22 the block drew 22.77 mW at the typical corner in the functional
-workload (release 1.2: 37.10 mW in run r15), and its own drop was 0.041% on VDD
-and 0.039% on VSS. That leaves 2.45% per rail for the chip's grid from its
-supply to the crossings. Other strap heights or a
+On the layout of run r25 the block draws 22.77 mW at the typical corner in
+the functional workload (release 1.2: 37.10 mW in run r15), and its own drop
+is 0.037% on VDD and 0.035% on VSS. That leaves 2.46% per rail for the chip's
+grid from its supply to the crossings. Other strap heights or a
 wider pitch would raise the block's share, and the analysis must then be run
 again with the new feed points.
 
@@ -90,8 +90,9 @@ TopMetal1    25%        10.4%     39.9%
 TopMetal2    25%        0%        0%
 ============ ========== ========= =========== ===============================
 
-On the release 1.4 layout (trial r24, which release run r25 rebuilt byte for
-byte) the filled copy reads within 0.2 points of these figures on every layer.
+On the release 1.4 layout (run r25) the block's GDS and the filled copy read
+within 0.2 points of these figures on every layer, and again no layer is
+over a maximum.
 
 Fill adds capacitance to our wires. We measured what it takes on the release
 1.4 layout (trial r24, ``make fill-measure``, repeated with the same figures
@@ -170,10 +171,10 @@ late and early, to the table within 1 ps, which is the table's rounding.
 
 ``make check-clocks`` judges the specification's insertion window with the
 SDC's sg13g2_buf_4 driving each clock port, as sign-off times the block, so
-it reads the driver's own delay on top of the table. On the layout of run r22
-at the slow corner this is 0.049 ns for ``clk_core``, 0.049 ns for
-``clk_cfg`` and 0.118 ns for ``clk_ts``. The earliest ``clk_core`` flop is at
-2.311 ns in the table and at 2.360 ns in ``make check-clocks``, and the
+it reads the driver's own delay on top of the table. On the layout of run r25
+at the slow corner this is 0.048 ns for ``clk_core``, 0.050 ns for
+``clk_cfg`` and 0.120 ns for ``clk_ts``. The earliest ``clk_core`` flop is at
+2.311 ns in the table and at 2.359 ns in ``make check-clocks``, and the
 specification's 2.3 ns applies to the second, with the driver. The offset is nearly the same at every sink of a
 clock, so the skew is unchanged to 1 ps. In the block's own constraints the
 port budgets count from the clock edge at one of our registers, so they are
@@ -207,8 +208,8 @@ Ports                            Clock     Input (ns)     Output (ns)    Counted
 ``scan_in``, ``scan_out`` 9      clk_ts    0 to 5.00      0 to 5.00      the mean ``clk_ts`` arrival
 ================================ ========= ============== ============== ======================================
 
-For example, at the slow corner of run r22 a ``clk_core`` edge reaches our
-flops at 2.568 ns on average after the edge at the driver's input, and the formatter's registers must be clocked at
+For example, at the slow corner of run r25 a ``clk_core`` edge reaches our
+flops at 2.544 ns on average after the edge at the driver's input, and the formatter's registers must be clocked at
 that time too. ``rec_data`` must then reach our pin within 8.70 - 3.9 - 0.261
 = 4.54 ns of that edge, and the path on to the formatter's register has the
 remaining 3.9 ns. The scan ports carry no data in functional use, so they get
@@ -249,7 +250,7 @@ The block has ten scan chains of the kit's scan flops, stitched by placement.
 Each chain runs on one clock:
 
 ===== ========= ============================
-Chain Clock     Flops (run r22)
+Chain Clock     Flops (run r25)
 ===== ========= ============================
 0     clk_core  718
 1     clk_core  712
@@ -288,7 +289,7 @@ Views
 
 ``make views`` builds the hand-off views from the final layout into
 ``build/mangerite_alt/views/``. The committed ones in ``views/`` are release
-1.3's, from the layout of its commit e23b02d:
+1.4's, from the layout of release run r25 (commit c8b94f8):
 
 ======================= ==================================================
 View                    Variants

@@ -243,11 +243,11 @@ a write of 0x10 with only ``wstrb[0]`` to a ``PERIOD`` of 0x400 stores 0x410.
 ``WINDOW`` counts as written only when ``wstrb[1:0]`` is not 0. A ``WINDOW``
 write still pending at ``rst_cfg_n`` stays pending with ``WINDOW``'s reset
 value, 0. After ``rst_core_n`` the first search uses ``WINDOW``, and the
-tracked window start survives a disable and enable. ``rst_core_n`` sets the tracked window start to 0, so from the swap of
-that first search until it decides, ``STATUS[26:16]`` reads 0 unless ``WINDOW``
-is written. The period settings, ``THRESHOLD`` and ``MIN_EXCESS`` are all latched
-when a set starts to accumulate. ``DISCARDED`` counts photons only, never
-epoch markers.
+tracked window start survives a disable and enable. ``rst_core_n`` sets the
+tracked window start to 0, so from the swap of that first search until it
+decides, ``STATUS[26:16]`` reads 0 unless ``WINDOW`` is written. The period
+settings, ``THRESHOLD`` and ``MIN_EXCESS`` are all latched when a set starts
+to accumulate. ``DISCARDED`` counts photons only, never epoch markers.
 ``UPDATE_CYCLES`` counts from the cycle in which the core takes the swap
 marker to the cycle in which the record is offered to the queue.
 

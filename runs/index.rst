@@ -37,6 +37,7 @@ r23    48a6852      GDS, sign-off         +0.393    0         +0.082    0       
 r24    ccf01e7      GDS, record           +0.395    0         +0.071    0        0        818,772
 r25    c8b94f8      release, clean clone  +0.395    0         +0.071    0        0        818,772
 r26    a872384      RTL search timing     --        --        --        --       --       --
+r27    a872384      GDS, not timed        not run   not run   not run   not run  not run  databases equal to r25's
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -67,4 +68,6 @@ with fill) and ``r24-trial.rst`` (the clock trim in the ECO's electrical
 rounds, the record run and the own checks of release 1.4) and
 ``r25-release.rst`` (release 1.4 from a clean checkout, with release 1.3
 beside it) and ``r26-search-timing.rst`` (one search at every P and lane
-count on the RTL, for the interface's clear rule and the cycle budget).
+count on the RTL, for the interface's clear rule and the cycle budget) and
+``r27-rebuild.rst`` (release 1.4's layout built again on a new machine, equal
+to r25's, for the integration notes' figures).
