@@ -177,8 +177,13 @@ by four bins a cycle. Lane L taps bins L to L + 3 and adds those whose chip is 1
 to its accumulator. Four code chips are broadcast each cycle. Passes run back
 to back: pass n keeps the bin stream going and starts the chip stream
 ``LANES * n`` chips earlier, so no refill is needed. Where P is not a multiple
-of four, the cycle that straddles a pass boundary is processed twice with
-complementary masks. A pass takes ``ceil(P / 4)`` cycles, 512 at P = 2,048.
+of four, the group that straddles a pass boundary is processed twice with
+complementary masks, at the end of one pass and at the start of the next.
+Pass n (counted from 0) starts ``o = (n * P) mod 4`` bins into its first group
+and takes ``ceil((P + o) / 4)`` cycles. Unless P mod 4 is 3, that is
+``ceil(P / 4)`` for every pass (512 at P = 2,048). Where P mod 4 is 3, o is 3
+or 2 in passes 1 and 2, 5 and 6, and so on, and those passes take one cycle
+more (513 at P = 2,047).
 
 At the end of a pass each accumulator is copied to a result register, and the
 results are shifted out to the surface finder during the next pass, one a cycle
@@ -235,12 +240,13 @@ The groups taken are the passes of 512 cycles and the window's groups less
 one (9 groups at 32 lanes, 7 at 24). At 32 lanes that leaves 18 cycles of
 margin against 4,200. At the chosen 24 lanes the overhead is 68 cycles
 against the 104 allowed. The last of the 11 passes needs only 16 of its 24
-results, so its scan is shorter. Where P is
-not a multiple of four, passes alternate between ``floor(P/4)`` and
-``ceil(P/4)`` cycles plus the repeated boundary cycle, which adds 4 cycles
-at P = 2,047 and 32 lanes and 6 at 24 lanes. Over every P from 256 to 2,048
-the overhead is largest where P mod 4 is 3, from 74 cycles at 24 lanes to 93
-at 37 lanes, within the 104 allowed (run r26).
+results, so its scan is shorter. A P with P mod 4 of 1 or 2 takes as many
+cycles as the next multiple of four. Where P mod 4 is 3 the longer passes
+(section "Correlator") add 4 cycles at 32 lanes (8 passes) and 6 at 24 lanes
+(11 passes), so P = 2,047 takes 4,186 and 5,706 cycles. Counted beyond
+passes of ``ceil(P / 4)`` cycles, the overhead is largest at these P, from 74
+cycles at 24 lanes to 93 at 37 lanes, within the 104 allowed (runs r26 and
+r28).
 
 Unit boundaries
 ---------------

@@ -38,6 +38,7 @@ r24    ccf01e7      GDS, record           +0.395    0         +0.071    0       
 r25    c8b94f8      release, clean clone  +0.395    0         +0.071    0        0        818,772
 r26    a872384      RTL search timing     --        --        --        --       --       --
 r27    a872384      GDS, not timed        not run   not run   not run   not run  not run  databases equal to r25's
+r28    ae51798      RTL search timing     --        --        --        --       --       --
 ====== ============ ===================== ========= ========= ========= ======== ======== ==========================
 
 Records: ``r01-lanes.rst`` (lane count from the placed count),
@@ -70,4 +71,6 @@ rounds, the record run and the own checks of release 1.4) and
 beside it) and ``r26-search-timing.rst`` (one search at every P and lane
 count on the RTL, for the interface's clear rule and the cycle budget) and
 ``r27-rebuild.rst`` (release 1.4's layout built again on a new machine, equal
-to r25's, for the integration notes' figures).
+to r25's, for the integration notes' figures) and ``r28-pass-length.rst`` (the
+pass length at every P and lane count, for the specification's rule where P is
+not a multiple of four).
